@@ -67,6 +67,7 @@ CTS_BUFFERS    ?= BUFx12_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG)
 CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 SRAM_CLOCK_GATE ?= ICGx5_ASAP7_75t_$(PRIMARY_TAG)
 HOLD_MARGIN_PS ?= 10
+SRAM_HOLD_MARGIN_PS ?= 25
 SETUP_MARGIN_CTS_PS ?= 20
 
 # routing and fill
@@ -74,11 +75,13 @@ ROUTE_ADJUSTMENT ?= 0.25
 SETUP_MARGIN_GRT_PS ?= 15
 SLEW_MARGIN_PCT ?= 30
 CAP_MARGIN_PCT  ?= 20
+MAX_FANOUT_GRT  ?= 64
 
 # post-route ECO. Its routing of the changed nets stalls at 268 M1 and M2
 # spacing violations around the new cells (run r2), so the final stage takes
 # the routed database until that is solved; make eco still runs the stage.
 ECO_SLEW_MARGIN_PCT ?= 20
+ECO_NEIGHBOUR_HALO_UM ?= 0.5
 FINAL_FROM     ?= 5_2_route
 DETAIL_ROUTE_ITERATIONS ?= 64
 FILL_CELLS     := $(foreach t,$(VT_TAGS),DECAPx10_ASAP7_75t_$(t) DECAPx6_ASAP7_75t_$(t) DECAPx4_ASAP7_75t_$(t) \

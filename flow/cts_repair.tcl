@@ -13,11 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Setup at the slow corner, then hold at the fast one with a margin. The
-# setup margin covers part of what global routing takes (73.5 ps worst in
-# run r1), so that its own repair starts closer.
+# Setup at the slow corner, then hold at the fast one with a margin, larger
+# at the SRAMs' inputs. The setup margin covers part of what global routing
+# takes (73.5 ps worst in run r1), so that its own repair starts closer.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_CTS_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_PS) $::env(SRAM_HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -26,6 +26,23 @@ if {$::env(ECO_STEP) eq "route"} {
     if {[llength [$net getGuides]] > 0} { incr guided }
   }
 
+  # The router checks the kept wires of the clock nets against their
+  # non-default rule again, and in run r2 it flagged 265 spacing markers
+  # between kept clock wires and the rails at clock buffer pins, where the full
+  # route had left none and the ECO had changed nothing; without guides those
+  # nets cannot move, so the markers stood to the last iteration. The rule is
+  # taken off the nets that are not routed here for the length of the route,
+  # and put back after it; their wires stay as they are.
+  set ndr_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]] > 0} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  puts "eco: non-default rule set aside on [llength $ndr_nets] kept nets"
+
   # The router stops when it finds no guides.
   if {$guided > 0} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -33,6 +50,10 @@ if {$::env(ECO_STEP) eq "route"} {
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $reports/eco_drc.txt \
       -drc_report_iter_step 10 -verbose 1
     check_antennas -report_file $reports/eco_antennas.txt
+  }
+  foreach entry $ndr_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
   }
   write_db $results/5_3_eco.odb.tmp
   file rename -force $results/5_3_eco.odb.tmp $results/5_3_eco.odb
@@ -94,18 +115,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 
-# The SRAM has a typical view only, so its checks get the full hold margin by
-# way of a larger hold uncertainty at its clock pin, and every other endpoint
-# gets a small margin against the change of parasitics on the new wires.
-set clock_uncertainty 10
-foreach ram [find_rams $block] {
-  set_clock_uncertainty -hold [expr {$clock_uncertainty + $::env(HOLD_MARGIN_PS) - 3}] \
-    [get_pins [$ram getName]/clk]
-}
-repair_timing -hold -hold_margin 3
-foreach ram [find_rams $block] {
-  unset_clock_uncertainty -hold [get_pins [$ram getName]/clk]
-}
+# Every endpoint gets a small margin against the change of parasitics on the
+# new wires, and the SRAMs' inputs the full hold margin, as their view is
+# typical only.
+repair_hold_sram_margin $block 3 $::env(HOLD_MARGIN_PS)
 
 # Parasitics of the changed nets are missing until they are routed and
 # extracted again, so this report is optimistic on those nets.
@@ -161,6 +174,57 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $changed] nets to route"
+
+# Neighbours of the new and resized cells. In run r2 the router left 3 shorts
+# on M2 between new wires and kept wires next to new cells, as a net without
+# guides cannot move. Every net with a guide on M1 or M2 within a halo of a new
+# or resized cell therefore loses its wires as well and is routed again along
+# its own guides from the full route.
+set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO_UM)]
+set bin [ord::microns_to_dbu 5]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  set b [$inst getBBox]
+  set box [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
+    [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins $bx,$by $box
+    }
+  }
+}
+proc guide_near_cells {guide bins bin} {
+  set g [$guide getBox]
+  set gx0 [$g xMin]; set gy0 [$g yMin]; set gx1 [$g xMax]; set gy1 [$g yMax]
+  for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin} {incr bx} {
+    for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box x0 y0 x1 y1
+        if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {M1 M2}} continue
+    if {[guide_near_cells $guide $bins $bin]} {
+      dict set changed [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: $neighbours neighbouring nets released, [dict size $changed] nets to route"
 
 # Guides only for the changed nets. The router assigns tracks to every guide it
 # reads, so the guides of untouched nets would send the whole design through

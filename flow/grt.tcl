@@ -33,10 +33,17 @@ report_tns -digits 1
 # r1 the extracted slew was up to 31% over this estimate at the 90th
 # percentile, and legalization with the reroute below cost 11 ps of setup,
 # hence the margins.
+# Sign-off's 16 slew misses of run r2 (325 ps at the fast corner) were all far
+# loads of the one net with 115 loads, net20225. Its estimate here read 122 ps,
+# but the detailed route strings the loads along M1 and M2, whose resistance
+# the estimate does not see, and the fast corner's larger pin capacitance does
+# the rest. Nets are therefore split above 64 loads, which touches about 60
+# nets of run r2's routed netlist.
+set_max_fanout $::env(MAX_FANOUT_GRT) [current_design]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_GRT_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_PS) $::env(SRAM_HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 global_connect

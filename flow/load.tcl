@@ -39,6 +39,25 @@ proc find_rams {block} {
   return [concat [lmap entry [lsort -integer -index 0 $tables] {lindex $entry 1}] $events $results]
 }
 
+# Hold repair with a larger margin at the SRAMs' inputs. The SRAMs have a
+# typical view only (derated 10% in the SDC), and the result SRAM's inputs lost
+# 15 ps of hold at the fast corner between the repaired global route (+10 ps)
+# and the extracted route (-5.1 ps) in run r2, where every other endpoint kept
+# its margin. A hold uncertainty at an SRAM's clock pin raises the margin of
+# the checks at its inputs only, for the length of the repair.
+proc repair_hold_sram_margin {block margin sram_margin} {
+  # the flow SDC's hold uncertainty, which a pin's own uncertainty replaces
+  set sdc_hold_uncertainty 10
+  set pins [lmap ram [find_rams $block] {get_pins [$ram getName]/clk}]
+  foreach pin $pins {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $sram_margin - $margin}] $pin
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach pin $pins {
+    unset_clock_uncertainty -hold $pin
+  }
+}
+
 proc core_box {block} {
   set core [$block getCoreArea]
   return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]
