@@ -78,6 +78,7 @@
       "+test=stall",
       "+test=fpcorner",
       "+test=nonconv",
+      "+test=nodemap",
       "+test=trace",
       "+test=resets +seed=1",
       "+test=midreset"

@@ -1432,12 +1432,26 @@ module tse_engine_tb;
   //      infinite. Only SAT shows.
   //   3: Y is a random diagonal and s = 1, so u = 1/Y. The capacitance words are infinite, which only
   //      sets SAT because INV_H is 0.
+  //   4-7: one IGBT alone joins nodes 2 and 3 (d0 in 4 and 5, d2 in 6 and 7) and reads its band-1 word,
+  //      slope 1 and value 1, so g = 1 and Ieq = 1. Its anode is node 2 in 4 and 6 and node 3 in 5 and 7.
+  //      The other devices join nodes 0 and 1 with band 0 and stamp nothing. Y = diag(1, 1, 1, 1.5) and
+  //      s = (1, 0.5, 3, 0) give u = (1, 0.5, 1.5, 1) and Idev = 1.5 for the anode at node 2, and
+  //      u = (1, 0.5, 2.25, 0.5) and Idev = -0.75 for the anode at node 3.
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
   localparam logic [31:0] FP_ODD = 32'h3040_0000;
   localparam logic [31:0] FP_TIE = 32'h3020_0000;
   localparam logic [31:0] FP_SOURCE_TIE = 32'h3580_0400;
   localparam logic [31:0] FP_BIG = 32'h4EC0_0000;
   localparam logic [31:0] FP_INFINITY = 32'h7F80_0000;
+  localparam logic [31:0] FP_HALF = 32'h3F00_0000;
+  localparam logic [31:0] FP_ONE_HALF = 32'h3FC0_0000;
+  localparam logic [31:0] FP_THREE = 32'h4040_0000;
+  localparam logic [31:0] FP_NINE_QUARTERS = 32'h4010_0000;
+  localparam logic [31:0] FP_MINUS_THREE_QUARTERS = 32'hBF40_0000;
+
+  // One IGBT alone on nodes 2 and 3. In every other map of this bench d0 shares its nodes with a later
+  // device, so only these maps leave the last stamp of an entry to d0.
+  localparam logic [15:0] LONE_PAIR_MAPS [4] = '{16'h441B, 16'h441E, 16'h1B41, 16'h1E41};
 
   logic [31:0] exact_diagonal [LEGS][4];
 
@@ -1466,6 +1480,7 @@ module tse_engine_tb;
         default: return k < 4 ? FP_ONE : FP_TIE;
       endcase
       3: return k < 4 ? exact_diagonal[leg][k] : 32'h0;
+      4, 5, 6, 7: return k == 3 ? FP_ONE_HALF : k < 3 ? FP_ONE : 32'h0;
       default: return k < 4 ? FP_ONE : 32'h0;
     endcase
   endfunction
@@ -1475,7 +1490,33 @@ module tse_engine_tb;
       0: return leg == 1 ? FP_SOURCE_TIE : i == 0 ? FP_ONE : 32'h0;
       2: return leg != 0 || i > 1 ? 32'h0 : i == 0 ? FP_BIG : {1'b1, FP_BIG[30:0]};
       3: return FP_ONE;
+      4, 5, 6, 7: return i == 0 ? FP_ONE : i == 1 ? FP_HALF : i == 2 ? FP_THREE : 32'h0;
       default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] exact_node_map(int phase);
+    return phase >= 4 ? {16'h0, LONE_PAIR_MAPS[phase - 4]} : PLAIN_NODE_MAP;
+  endfunction
+
+  function automatic logic [63:0] exact_gate(int phase);
+    if (phase >= 4)
+      return phase < 6 ? gate_word(3'd1, 3'd0) : gate_word(3'd0, 3'd1);
+    return gate_word(3'd0, 3'd0);
+  endfunction
+
+  function automatic logic [63:0] lone_pair_expected(int phase, int index);
+    bit anode_at_two;
+    int lone_device;
+    logic [31:0] lone_current;
+    anode_at_two = phase % 2 == 0;
+    lone_device = phase < 6 ? 0 : 2;
+    lone_current = anode_at_two ? FP_ONE_HALF : FP_MINUS_THREE_QUARTERS;
+    case (index % 4)
+      0: return {FP_HALF, FP_ONE};
+      1: return anode_at_two ? {FP_ONE, FP_ONE_HALF} : {FP_HALF, FP_NINE_QUARTERS};
+      2: return lone_device == 0 ? {32'h0, lone_current} : 64'h0;
+      default: return lone_device == 2 ? {32'h0, lone_current} : 64'h0;
     endcase
   endfunction
 
@@ -1484,6 +1525,8 @@ module tse_engine_tb;
     int word;
     leg = index / 4;
     word = index % 4;
+    if (phase >= 4)
+      return lone_pair_expected(phase, index);
     if (word >= 2)
       return 64'h0;
     case (phase)
@@ -1503,6 +1546,8 @@ module tse_engine_tb;
       return 64'h4900_0010_BF80_0000;
     if (phase == 3 && number == 2)
       return {FP_INFINITY, 1'b1, FP_INFINITY[30:0]};
+    if (phase >= 4 && number == 0 && address == 32)
+      return {FP_ONE, FP_ONE};
     return 64'h0;
   endfunction
 
@@ -1526,6 +1571,10 @@ module tse_engine_tb;
       table_numbers = {table_numbers, 0, 1, 2, 2};
       table_addresses = {table_addresses, 31, 192, 127, 255};
     end
+    if (phase >= 4) begin
+      table_numbers.push_back(0);
+      table_addresses.push_back(32);
+    end
     foreach (table_numbers[i])
       ring_write(REG_TABLE + 16'(256 * table_numbers[i] + table_addresses[i]),
                  exact_table_word(phase, table_numbers[i], table_addresses[i]), DONE, "table word");
@@ -1538,7 +1587,7 @@ module tse_engine_tb;
           if (leg == 0 && k < 2)
             exact_diagonal[leg][k][22:17] = k == 0 ? 6'd34 : 6'd40;
         end
-    ring_write(REG_NODE_MAP, {$urandom, PLAIN_NODE_MAP}, DONE, "NODE_MAP");
+    ring_write(REG_NODE_MAP, {$urandom, exact_node_map(phase)}, DONE, "NODE_MAP");
     ring_write(REG_INV_H, {$urandom, phase == 2 ? FP_INFINITY : phase == 3 ? 32'h0 : FP_ONE}, DONE, "INV_H");
     if (phase == 2)
       ring_write(REG_TOLERANCE, {$urandom, FP_INFINITY}, DONE, "TOLERANCE");
@@ -1559,7 +1608,7 @@ module tse_engine_tb;
     for (int leg = 0; leg < LEGS; leg++) begin
       event_queue.push_back({exact_source(phase, leg, 1), exact_source(phase, leg, 0)});
       event_queue.push_back({exact_source(phase, leg, 3), exact_source(phase, leg, 2)});
-      event_queue.push_back(gate_word(3'd0, 3'd0));
+      event_queue.push_back(exact_gate(phase));
     end
     event_queue.push_back(end_word(0));
     while (events_accepted - accepted_base < GROUP_WORDS)
@@ -1579,7 +1628,7 @@ module tse_engine_tb;
           fail($sformatf("exact phase %0d step %0d word %0d: expected %016h got %016h", phase, step, i,
                          exact_expected(phase, step, i), step_words[i]));
       end
-      flags = phase >= 2 ? 16'(1 << FLAG_SAT) : 16'h0;
+      flags = phase == 2 || phase == 3 ? 16'(1 << FLAG_SAT) : 16'h0;
       if (step > 0)
         flags[FLAG_UNDERRUN] = 1'b1;
       status_expected = {1'b0, 8'hFF, 3'b010, 4'h0, 16'(step), 16'h0, flags};
@@ -1645,6 +1694,14 @@ module tse_engine_tb;
     exact_phase(1, 4);
     exact_phase(2, 2);
     exact_phase(3, 2);
+  endtask
+
+  task automatic test_nodemap();
+    watchdog_ns = 200000.0;
+    power_on_reset();
+    compare_on = 1'b0;
+    for (int phase = 4; phase < 8; phase++)
+      exact_phase(phase, 3);
   endtask
 
   // trace pass-through across both resets
@@ -2027,6 +2084,7 @@ module tse_engine_tb;
         test_exact();
       end
       "nonconv": test_flags("nonconv", FLAG_NONCONV, FLAG_NONCONV + LEGS - 1);
+      "nodemap": test_nodemap();
       "trace": test_trace();
       "resets": test_resets();
       "midreset": test_midreset();
