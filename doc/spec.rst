@@ -837,9 +837,17 @@ Slew at global route        30%         On the 5,430 nets over 50 um, extracted 
 Capacitance at global       20%         Extracted capacitance was 1.22 times the estimate
 route                                   at the 90th percentile. No net came near its
                                         limit, so this margin is a guard only.
-Hold at FF                  10 ps       Kept from the plan. Extraction moved the SRAM
-                                        inputs by up to 14 ps, which the post-route ECO
-                                        repairs on extracted wires.
+Hold at FF                  10 ps       Kept from the plan. Every endpoint but the SRAM
+                                        inputs kept it through routing in runs r1 and r2.
+Hold at FF, SRAM inputs     25 ps       The result SRAM's inputs went from +10 ps after
+                                        the global-route repair to -5.1 ps extracted in
+                                        run r2, a loss of 15 ps on a typical-only model.
+                                        The margin is set by a hold uncertainty at the
+                                        SRAMs' clock pins during the repair.
+Fanout at global route      64 loads    Run r2's 16 slew misses at FF were all far loads
+                                        of one 115-load net, extracted at 325 ps against
+                                        an estimate of 122 ps, because the detailed route
+                                        strings the loads on M2 with its resistance.
 ==========================  ==========  ==================================================
 
 The global-route estimate also uses layer capacitance fitted to r1's
@@ -855,6 +863,9 @@ margins of its own (3 ps of setup and hold, 20% of slew against sign-off's
 320 ps, and the full 10 ps of hold at the SRAM inputs, because the SRAM has a
 typical-only model derated 10%). It removes the wires of the changed nets
 only, and the detailed router reconnects them while every other wire stays.
+The router checks the kept clock wires against their non-default rule again
+and flags spacing to the rails at clock buffer pins that the full route left
+clean, so the rule is set aside on kept nets for the length of the ECO route.
 
 
 Power grid and IR drop

@@ -77,11 +77,11 @@ SLEW_MARGIN_PCT ?= 30
 CAP_MARGIN_PCT  ?= 20
 MAX_FANOUT_GRT  ?= 64
 
-# post-route ECO. Its routing of the changed nets stalls at 268 M1 and M2
-# spacing violations around the new cells (run r2), so the final stage takes
-# the routed database until that is solved; make eco still runs the stage.
+# post-route ECO. Its routing of the changed nets ends on 3 shorts against kept
+# wires next to new cells (run r2's database), so the final stage takes the
+# routed database until that is solved; make eco still runs the stage.
 ECO_SLEW_MARGIN_PCT ?= 20
-ECO_NEIGHBOUR_HALO_UM ?= 0.5
+ECO_NEIGHBOUR_HALO_UM ?=
 FINAL_FROM     ?= 5_2_route
 DETAIL_ROUTE_ITERATIONS ?= 64
 FILL_CELLS     := $(foreach t,$(VT_TAGS),DECAPx10_ASAP7_75t_$(t) DECAPx6_ASAP7_75t_$(t) DECAPx4_ASAP7_75t_$(t) \

@@ -175,56 +175,59 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] nets to route"
 
-# Neighbours of the new and resized cells. In run r2 the router left 3 shorts
-# on M2 between new wires and kept wires next to new cells, as a net without
-# guides cannot move. Every net with a guide on M1 or M2 within a halo of a new
-# or resized cell therefore loses its wires as well and is routed again along
-# its own guides from the full route.
-set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO_UM)]
-set bin [ord::microns_to_dbu 5]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  set b [$inst getBBox]
-  set box [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
-    [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend bins $bx,$by $box
-    }
-  }
-}
-proc guide_near_cells {guide bins bin} {
-  set g [$guide getBox]
-  set gx0 [$g xMin]; set gy0 [$g yMin]; set gx1 [$g xMax]; set gy1 [$g yMax]
-  for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin} {incr bx} {
-    for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach box [dict get $bins $bx,$by] {
-        lassign $box x0 y0 x1 y1
-        if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} { return 1 }
+# Neighbours of the new and resized cells, when a halo is given. Every net
+# with a guide on M1 or M2 within the halo of a new or resized cell loses its
+# wires as well and is routed again along its own guides from the full route.
+# On run r2's repair a halo of 0.5 um released 1,860 nets, and the router
+# started from 16,937 violations, against 978 without it, so it is off by
+# default.
+if {[info exists ::env(ECO_NEIGHBOUR_HALO_UM)] && $::env(ECO_NEIGHBOUR_HALO_UM) ne ""} {
+  set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO_UM)]
+  set bin [ord::microns_to_dbu 5]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    set b [$inst getBBox]
+    set box [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
+      [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by $box
       }
     }
   }
-  return 0
-}
-set neighbours 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2}} continue
-    if {[guide_near_cells $guide $bins $bin]} {
-      dict set changed [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      incr neighbours
-      break
+  proc guide_near_cells {guide bins bin} {
+    set g [$guide getBox]
+    set gx0 [$g xMin]; set gy0 [$g yMin]; set gx1 [$g xMax]; set gy1 [$g yMax]
+    for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin} {incr bx} {
+      for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach box [dict get $bins $bx,$by] {
+          lassign $box x0 y0 x1 y1
+          if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} { return 1 }
+        }
+      }
+    }
+    return 0
+  }
+  set neighbours 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2}} continue
+      if {[guide_near_cells $guide $bins $bin]} {
+        dict set changed [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr neighbours
+        break
+      }
     }
   }
+  puts "eco: $neighbours neighbouring nets released, [dict size $changed] nets to route"
 }
-puts "eco: $neighbours neighbouring nets released, [dict size $changed] nets to route"
 
 # Guides only for the changed nets. The router assigns tracks to every guide it
 # reads, so the guides of untouched nets would send the whole design through
