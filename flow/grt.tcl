@@ -42,14 +42,26 @@ report_tns -digits 1
 set_max_fanout $::env(MAX_FANOUT_GRT) [current_design]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+
+# The fanout split drives each part from a small buffer and leaves its slew
+# unchecked (1,607 pins up to 426 ps in run r3), so a second pass repairs the
+# new nets.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_GRT_PS)
 repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_PS) $::env(SRAM_HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 global_connect
+estimate_parasitics -global_routing
+
+# Routing on slew misses only moves them to sign-off.
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  report_check_types -max_slew -violators -max_count 20
+  error "grt: $slew_misses pins over their slew limit after repair"
+}
 save_stage 5_1_grt.odb
 
-estimate_parasitics -global_routing
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
