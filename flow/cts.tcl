@@ -113,6 +113,60 @@ proc trim_delay_buffers {block} {
 }
 trim_delay_buffers $block
 
+# The balancer lands some gated branches early (the leg-state gates by 46 ps
+# in run r2), and trimming only removes delay. A delay buffer goes ahead of
+# the clock pin of the gate whose sinks sit furthest below the core_clk mean,
+# while that is more than half a buffer's delay and none of its sinks would
+# become the latest, one buffer a round. On r2's placement this took the flop
+# spread at SS from 74.8 to 30.0 ps with 40 buffers, and hold repair after
+# the tree from 4,975 to 4,283 buffers.
+proc pad_early_gates {block pad_delay} {
+  set sink_pins [dict create]
+  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || [$master isSequential]} { dict set sink_pins $iterm $pin }
+  }
+  set root [[$block findBTerm core_clk] getNet]
+  set buffer [lindex $::env(CTS_BUFFERS) 0]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      set buffer [[$inst getMaster] getName]
+      break
+    }
+  }
+
+  set count 0
+  while {$count < 200} {
+    set arrivals [late_arrivals [clock_cone_sinks $root $sink_pins]]
+    set target [mean $arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set best NULL
+    set best_deficit 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set cone [late_arrivals [clock_cone_sinks [[output_iterm $inst] getNet] $sink_pins]]
+      if {[llength $cone] == 0} continue
+      set deficit [expr {$target - [mean $cone]}]
+      if {$deficit > $pad_delay / 2.0 && [tcl::mathfunc::max {*}$cone] + $pad_delay <= $latest \
+            && $deficit > $best_deficit} {
+        set best $inst
+        set best_deficit $deficit
+      }
+    }
+    if {$best == "NULL"} break
+    incr count
+    puts [format "padding %s, %.1f ps below the core_clk mean" [$best getName] $best_deficit]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [$best getName]/CLK] \
+      -buffer_name padbuf_$count -net_name padnet_$count
+    estimate_parasitics -placement
+  }
+  puts "cts: $count pad buffers of $buffer"
+}
+pad_early_gates $block $::env(CTS_PAD_DELAY_PS)
+detailed_placement
+
 report_clock_skew > $reports/cts_skew.txt
 report_clock_min_period >> $reports/cts_skew.txt
 report_worst_slack -max -digits 1 > $reports/cts_slack.txt
