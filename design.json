@@ -78,7 +78,6 @@
       "+test=stall",
       "+test=fpcorner",
       "+test=nonconv",
-      "+test=nodemap",
       "+test=trace",
       "+test=resets +seed=1",
       "+test=midreset"

@@ -989,7 +989,8 @@ ringreset  ring_rst_n pulsed at each byte position of passing packets, for this
            engine and for others.
 split      Groups split across the step boundary, sent late or left out.
 stall      A long res_out_ready stall, overrun, dropped steps and recovery.
-fpcorner   Saturation, cancelling terms, flushed subnormals, exponent 255.
+fpcorner   Saturation, cancelling terms, flushed subnormals, exponent 255,
+           and hand-checked steps, some with one IGBT alone between two nodes.
 nonconv    A leg that fails the convergence test, and its sticky flag.
 trace      Trace data and valid after 2 cycles, through resets.
 resets     Each reset alone and both together at their minimum lengths, from a

@@ -1694,12 +1694,9 @@ module tse_engine_tb;
     exact_phase(1, 4);
     exact_phase(2, 2);
     exact_phase(3, 2);
-  endtask
-
-  task automatic test_nodemap();
-    watchdog_ns = 200000.0;
-    power_on_reset();
-    compare_on = 1'b0;
+    // device maps in which one IGBT alone joins nodes 2 and 3, so that the last stamp of those entries
+    // comes from d0 or d2
+    watchdog_ns = $realtime + 200000.0;
     for (int phase = 4; phase < 8; phase++)
       exact_phase(phase, 3);
   endtask
@@ -2084,7 +2081,6 @@ module tse_engine_tb;
         test_exact();
       end
       "nonconv": test_flags("nonconv", FLAG_NONCONV, FLAG_NONCONV + LEGS - 1);
-      "nodemap": test_nodemap();
       "trace": test_trace();
       "resets": test_resets();
       "midreset": test_midreset();
