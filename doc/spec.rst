@@ -802,8 +802,10 @@ branch came out 46 ps early and no step adds delay, but hold repair needed
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built and the port delays then
-follow the tree. Setup is repaired at SS and hold at FF with a 10 ps margin,
-both after the tree and again with global-route parasitics. Hold at FF needs
+follow the tree. Setup is repaired at SS and hold at FF, both after the tree
+and again with global-route parasitics, with the margins below; at global
+route, hold is repaired a second time on the parasitics of the first
+round's result. Hold at FF needs
 most of the repair buffers, on the scan paths (QN to SI of the next flop) and
 on the SRAM inputs, whose hold time is about 50 ps.
 
@@ -837,8 +839,11 @@ Slew at global route        30%         On the 5,430 nets over 50 um, extracted 
 Capacitance at global       20%         Extracted capacitance was 1.22 times the estimate
 route                                   at the 90th percentile. No net came near its
                                         limit, so this margin is a guard only.
-Hold at FF                  10 ps       Kept from the plan. Every endpoint but the SRAM
-                                        inputs kept it through routing in runs r1 and r2.
+Hold at FF after the tree   10 ps       Kept from the plan.
+Hold at FF at global route  15 ps       The worst routed hold came out 12.6 ps below the
+                                        global-route estimate at a scan input in run r3
+                                        (+9.8 to -2.8 ps) and 14.5 ps below at the SRAM
+                                        inputs in run r2, which have their own margin.
 Hold at FF, SRAM inputs     25 ps       The result SRAM's inputs went from +10 ps after
                                         the global-route repair to -5.1 ps extracted in
                                         run r2, a loss of 15 ps on a typical-only model.

@@ -69,6 +69,10 @@ SRAM_CLOCK_GATE ?= ICGx5_ASAP7_75t_$(PRIMARY_TAG)
 # delay of one BUFx12 delay buffer at SS, rounded, for padding early gates
 CTS_PAD_DELAY_PS ?= 20
 HOLD_MARGIN_PS ?= 10
+# Hold at global route: the routed hold came out 14.5 ps (r2, SRAM inputs)
+# and 12.6 ps (r3, a scan input) below the global-route estimate at the
+# worst endpoint, so repair there keeps 15 ps.
+HOLD_MARGIN_GRT_PS ?= 15
 SRAM_HOLD_MARGIN_PS ?= 25
 SETUP_MARGIN_CTS_PS ?= 20
 

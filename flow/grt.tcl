@@ -48,9 +48,24 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 # new nets.
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_GRT_PS)
-repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_PS) $::env(SRAM_HOLD_MARGIN_PS)
+repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_GRT_PS) $::env(SRAM_HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+
+# In run r4's first pass the hold repair above read -13.2 ps, inserted one
+# buffer and stopped at +6.8 ps with RSZ-0064, under its margin; the same
+# repair on the rerouted database then inserted 75 buffers and reached the
+# margin. A second round on the updated parasitics repairs what the first
+# left.
+puts "grt: after the first round"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_GRT_PS) $::env(SRAM_HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair2.rpt
 global_connect
 estimate_parasitics -global_routing
 

@@ -63,6 +63,17 @@ records beside this file give the cause and the fix.
      - 130,858 cells, 61.5% of the core
      - `r2 closure run <r2-closure.rst>`_
 
+   * - r3
+     - f23d3ea RTL, flow of fffe9cc, from a clean clone in one ``make signoff``
+     - GDS and own checks; the sign-off run was lost with its machine
+     - +21.2 (flow, extracted, propagated clocks)
+     - not read
+     - -2.8 at FF, shift (flow)
+     - none
+     - 0 router violations; drc and lvs not reached
+     - not read
+     - `r3 release run <r3-release.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 
