@@ -11,7 +11,8 @@ fakeram_256x64 SRAMs, running on core_clk at 800 MHz and ring_clk at 100 MHz.
 
 Behaviour at the ports is specified in *tse_engine Interface* and the design
 in *tse_engine Specification*. Figures measured on a layout come from the
-run named in each table. Run r2 is the closure run, and r1 the first full pass.
+run named in each table. Run r4 is the release run, r2 the closure run and r1
+the first full pass.
 
 
 Outline and pins
@@ -28,8 +29,8 @@ um from it. The core has a 2.16 um margin on every side of the die.
    Die                       235.44 x 157.68 um, 37,124 um\ :sup:`2`
    Core                      231.12 x 153.36 um, from (2.16, 2.16) to
                              (233.28, 155.52)
-   Cells                     130,858 placed cells and six SRAMs, 61.5% of the
-                             core with taps and macros (run r2)
+   Cells                     135,386 placed cells and six SRAMs, 62.5% of the
+                             core with taps and macros (run r4)
    M7 supply straps          y 2.151 to 155.529 um
    Trace band                y 59.35 to 98.21 um, 42% of its M6 tracks held for
                              the trace bus
@@ -146,20 +147,20 @@ their average. The mean is taken over the midpoints of the flops, so the SRAM
 clock pins and the clock gates are left out. Port registers are the registers
 that connect to a port.
 
-.. table:: Clock insertion delay in ps (run r2)
+.. table:: Clock insertion delay in ps (run r4)
 
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
    Clock     Corner  Early min  Late max   Spread  Midpoints   Mean (midpoint)  Port registers, worst
                                                                                 offset from the mean
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
-   core_clk  SS      289.6      433.3      143.7   312.1 to    363.3            +21.1 (769 registers)
-                                                   404.5
-   core_clk  FF      165.4      254.7      89.3    177.7 to    209.1            +17.9 (769 registers)
-                                                   238.2
-   ring_clk  SS      111.4      140.7      29.2    119.8 to    126.9            -7.2 (177 registers)
-                                                   130.8
-   ring_clk  FF      60.3       81.4       21.2    64.6 to     71.4             -6.8 (177 registers)
-                                                   75.5
+   core_clk  SS      331.4      452.6      121.1   354.6 to    375.7            +22.7 (769 registers)
+                                                   423.0
+   core_clk  FF      188.7      266.3      77.6    201.3 to    216.3            +17.9 (769 registers)
+                                                   249.6
+   ring_clk  SS      110.5      138.9      28.3    119.1 to    124.8            -5.7 (177 registers)
+                                                   129.1
+   ring_clk  FF      59.9       79.9       20.0    64.2 to     70.0             -5.8 (177 registers)
+                                                   74.2
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
 
 Every port register is within 30 ps of its clock's mean at both corners.
@@ -334,7 +335,7 @@ from scan_in[n] to scan_out[n]. The scan flops are SDFH cells with a QN output
 only, so the data inverts at every flop, and a chain with an odd number of
 flops delivers its pattern inverted.
 
-.. table:: Scan chains (run r2)
+.. table:: Scan chains (run r4)
 
    =======  ========  ================  ==========
    Chain    Clock     Flops             Output
@@ -345,7 +346,7 @@ flops delivers its pattern inverted.
    =======  ========  ================  ==========
 
 Every chain shifted through its length in the scan shift simulation on the
-final netlist of run r2.
+final netlist of run r4.
 
 In shift mode scan_en is high and both clocks run at 5 ns (200 MHz). scan_en
 opens every clock gate through its test-enable pin and holds each SRAM's chip

@@ -139,17 +139,15 @@ The test command is `bash .ci/run`. It checks the model and its vectors, runs
 the latency and four-state reset checks, `make ci-flow` (synthesis through
 global placement with the floorplan and scan checks), the scan shift
 simulation on the placed netlist (`make check-scan`) and `signoff run --early`
-on the placed database. A run from a clean clone of 2a39829 passed all 11 steps
-in 60 minutes on 15 cores, 48 of them in the flow step. The same stages took
-5 minutes of synthesis and 25 of global placement on 4 threads in run r2, so
-global placement is most of that step. CI has no stage past placement, so the
+on the placed database. A run from a clean clone of cb32f7c with an empty
+HOME passed all 11 steps in 55 minutes on 15 cores, 45 of them in the flow
+step, while run r4 shared the machine. CI has no stage past placement, so the
 closure stages add nothing to it.
 
-`make signoff` runs outside CI. In run r2 synthesis took 5 minutes, placement
-30, the tree and its repair 15, global routing with repair 16, detailed
-routing 73 on 12 threads (41.5 GB peak), the final stage and GDS 5, the own
-checks and views 25 and the sign-off run 46 minutes, about four hours from an
-empty `build/` on 15 cores.
+`make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
+floorplan stages 3, global placement and stitching 35 (beside a CI run), the
+tree 15 and its repair 14, global routing with its repair rounds 43,
+RUN_R4_TIMES
 
 | Command | What it does |
 |---|---|
