@@ -116,14 +116,14 @@ block's drop must then be recomputed with them. The analysis counts each SRAM
 at 3 mW (4.8 mA at 0.63 V) and the cells at the activity of the sustained
 workload run. The drop along an SRAM's own rails is estimated at about 3 mV.
 
-.. table:: Power and static drop (sign-off of run r2, TT, sustained workload)
+.. table:: Power and static drop (sign-off of run r4, TT, sustained workload)
 
    =============================  =====================================
    Figure                         Value
    =============================  =====================================
-   Block power                    41.0 mW (cells 22.0 mW, SRAMs 19.0 mW)
-   Static drop on VDD             4.16 mV (0.59%)
-   Static drop on VSS             2.66 mV (0.38%)
+   Block power                    41.2 mW (cells 22.3 mW, SRAMs 19.0 mW)
+   Static drop on VDD             4.29 mV (0.61%)
+   Static drop on VSS             3.33 mV (0.48%)
    =============================  =====================================
 
 The SRAMs are counted at the 3 mW budget on top of their typical model, so
@@ -169,18 +169,19 @@ Sign-off times each corner in a session of its own and picks the reference
 register of the port budgets there. The stand-alone SDC views name the
 register and its arrival.
 
-.. table:: Mean arrival at the registers in ps, by sign-off (run r2)
+.. table:: Mean arrival at the registers in ps, by sign-off (run r4)
 
    ======  ========  ========
    Corner  core_clk  ring_clk
    ======  ========  ========
-   SS      363.3     126.9
-   TT      267.9     92.5
-   FF      214.3     74.1
+   SS      375.7     124.8
+   TT      277.0     90.8
+   FF      221.5     72.6
    ======  ========  ========
 
-The flow's own figure at FF (209.1 ps for core_clk) differs from sign-off's
-by 5 ps, as in run r1. We have not found why the two timings differ at FF.
+The flow's own figure at FF (216.3 ps for core_clk) differs from sign-off's
+by 5 ps, as in runs r1 and r2, while at SS the two agree. We have not found
+why the two timings differ at FF.
 
 
 Port budgets
@@ -400,9 +401,10 @@ endpoints, and sign-off times them.
 Estimated or not checked
 ========================
 
-Run r2 is not signed off. The items below were estimated, left out or missed.
+Run r4 passed every check of sign-off. The items below were still estimated
+or left out, or leave little margin.
 
-.. table:: Estimates, gaps and misses (run r2)
+.. table:: Estimates, gaps and thin margins (run r4)
 
    ==========================  ===================================================================
    Item                        State
@@ -414,16 +416,17 @@ Run r2 is not signed off. The items below were estimated, left out or missed.
    SRAM layout                 The SRAM has no layout in the kit. Its cell is empty in the GDS,
                                and DRC and LVS take it as a black box from its LEF pins.
    DRC                         Sign-off ran the deck on 77 of the die's 384 windows and found no
-                               marker in the judged rules. 37,914 markers in 15 rules that stock
+                               marker in the judged rules. 38,195 markers in 15 rules that stock
                                blocks also break were not judged.
    LVS                         The kit has no LVS deck. The GDS's metal and vias were traced to
                                the cells' pins, and no device was extracted.
    Antenna                     Not checked, because the kit has no antenna rules.
    Parasitics                  The kit has one set of extraction rules, so SS and FF use the same
                                RC.
-   Hold                        -5.1 ps at FF in func at 16 inputs of the result SRAM. The top
-                               should not count on hold margin at these pins.
-   Slew                        16 pins at up to 325.3 ps at FF, against the 320 ps limit.
+   Hold                        +1.8 ps at FF in both modes, inside the jacobian register file.
+                               The block's hold is met but thin, so a top that times it flat
+                               should not count on more margin there.
+   Slew                        Worst 301.5 ps at FF against the 320 ps limit.
    FF libraries                The fast SIMPLE RVT library has XOR, XNOR and HA arcs that the
                                slow one lacks.
    Non-default rule nets       Checked against the LEF's spacing, not against their rule's.

@@ -797,8 +797,18 @@ provided none of them becomes the earliest sink. On r1's placement this took
 the flop spread from 54.5 to 35.9 ps at SS and 38.9 to 26.4 ps at FF (late
 arrivals at SS, early at FF, placement parasitics). On the placement of run
 r2 the same tree gave 74.8 ps at SS and 41.9 ps at FF, because the leg-state
-branch came out 46 ps early and no step adds delay, but hold repair needed
-4,827 buffers where r1's tree needed 7,156.
+branch came out 46 ps early, but hold repair needed 4,827 buffers where r1's
+tree needed 7,156.
+
+After the trim, the flow adds delay where the trim can only remove it: it
+puts a BUFx12 ahead of the clock pin of the gate whose flops sit furthest
+below the core_clk mean, as long as that deficit is more than half of one
+buffer's delay (CTS_PAD_DELAY_PS, 20 ps at SS) and no flop becomes the
+latest. On r2's placement this took the late arrivals' spread at SS from
+74.8 to 30.0 ps with 40 buffers. On the routed database of run r4, the
+flops spread 121.1 ps at SS from the earliest early to the latest late
+arrival, against 143.4 ps in run r3 without the pads, and the tree and
+global-route repairs needed 4,327 hold buffers against 5,472.
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built and the port delays then

@@ -74,6 +74,17 @@ records beside this file give the cause and the fix.
      - not read
      - `r3 release run <r3-release.rst>`_
 
+   * - r4
+     - f23d3ea RTL, flow of 4bd7c1b, from a clean clone in one ``make signoff``
+     - GDS and full sign-off (both modes, SS, TT, FF); every check passed
+     - +23.5 (sign-off, extracted, propagated clocks)
+     - 0
+     - +1.8 at FF
+     - none
+     - 0 router violations, drc and lvs pass
+     - 135,386 cells, 62.5% of the core
+     - `r4 release run <r4-release.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 

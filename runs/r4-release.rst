@@ -93,3 +93,123 @@ pin was over. To see it fail once, its lines ran on the global-route
 database of OpenROAD-flow-scripts' gcd example for ASAP7 with the slew
 limit set to 5 ps: it listed the violators and stopped with "grt: 1143 pins
 over their slew limit after repair".
+
+Detailed routing and the final stage
+====================================
+
+Detailed routing went from 57,230 violations after the first iteration to 0
+after the ninth (12,551, 10,374, 511, 50, 5, 4, 4, 0), in 69 minutes on 12
+threads with a 42.1 GB peak, for 926,712 um of wire and 1,591,263 vias. The
+final stage's own report on the extracted database read setup +23.5 ps at SS
+and hold +1.8 ps at FF (u_core.u_jacobian.entry_value[164]/D), TNS 0, and
+listed no slew, capacitance or fanout violator.
+
+=============================  ==========  ==========  ==========  ===========
+Stage (flow's own figures)     Setup WNS   Setup TNS   Hold WNS    Notes
+                               SS (ps)     SS (ps)     FF (ps)
+=============================  ==========  ==========  ==========  ===========
+Tree, before repair            -244.3      -72,327                 placement RC
+Tree, repaired                 +19.1       0           +9.9        4,283 hold
+                                                                   buffers
+Global route, before repair    -97.5       -18,480     -13.2
+Global route, repaired         +1.4        0           +15.0       44 hold
+                                                                   buffers
+Routed, extracted              +23.5       0           +1.8        no slew
+                                                                   violator
+=============================  ==========  ==========  ==========  ===========
+
+Hold lost 13.2 ps from the global-route estimate to the routed database at
+its worst endpoint, close to the 12.6 and 14.5 ps of r3 and r2 from which the
+15 ps margin was set; without that margin and the second round it would
+have ended below zero. Setup gained 22.1 ps, more than r3's 9.1 ps.
+
+The clock tree on the final database (``scripts/check_physical.sh``):
+
+=========================================  ============  ============
+core_clk flops                             r3            r4
+=========================================  ============  ============
+Spread at SS (early min to late max)       143.4 ps      121.1 ps
+Range of the midpoints at SS               91.9 ps       68.4 ps
+Spread at FF                               90.0 ps       77.6 ps
+Mean of the midpoints at SS                not kept      375.7 ps
+Hold buffers, tree and global route        5,472         4,327
+=========================================  ============  ============
+
+The pads work on the tree's own estimate after placement, where they took
+the late arrivals' spread from 74.8 to 30.0 ps on r2's placement (r3's
+record). Less of that gain is left on the routed database; why was not
+analysed.
+
+Sign-off
+========
+
+``make signoff`` then ran the own checks (physical, views, scan, latency and
+reset_x, all PASS) and ``signoff run signoff/tse_engine.toml -j 6 --record``
+(47 minutes)::
+
+    FAIL  electrical   13 of 14 items passed, 587 s
+            fail pending/*: nothing fails under the pending row tse_engine:electrical: remove the row
+    FAIL  slack        33 of 34 items passed, 590 s
+            fail pending/*: nothing fails under the pending row tse_engine:slack: remove the row
+    PASS  power        4 of 4 items passed, 1222 s
+    PASS  ir           2 of 2 items passed, 1686 s
+    PASS  drc          3 of 3 items passed, 1879 s
+    PASS  mutants      2 of 2 items passed, 1934 s
+    SIGNOFF FAIL tse_engine (not signed off): 25 passed; failed: slack, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every item of every check passed; slack and electrical failed only on run
+r2's pending rows, under which nothing failed any more. The rows were removed
+(commit 03c6fe0). The figures of the run are in ``runs/signoff.csv``.
+
+=====================================  ===============  ===============
+Figure (sign-off)                      r2               r4
+=====================================  ===============  ===============
+Setup WNS at SS                        +9.0 ps          +23.5 ps
+Hold WNS at FF, func and shift         -5.1 ps, 16      +1.8 ps
+Hold WNS at TT / SS                    not kept         +16.2 / +30.8 ps
+Worst slew (SS, TT, FF)                16 pins over     297.3, 291.8,
+                                       at FF            301.5 ps
+Power, sustained workload at TT        41.0 mW          41.2 mW
+Static drop, VDD and VSS at TT         0.59%, 0.38%     0.61%, 0.48%
+Accumulator loops, worst setup at SS   +129.8 ps        +105.2 ps
+Placed cells                           130,858          135,386
+Utilization                            61.5%            62.5%
+SLVT share of cells                    7.0%             5.9%
+Routed wire                            917,537 um       926,712 um
+Mutants caught                         29 of 30         30 of 30
+=====================================  ===============  ===============
+
+The worst drop on VDD (4.29 mV) is again under the clock buffer
+clkbuf_3_0_0_core_clk_regs at (48.7, 46.2) um, and on VSS (3.33 mV) under
+the pad buffer padbuf_1924157 at (34.3, 44.3) um. doc/pictures/ir_vdd.png
+is redrawn from this run's voltage file by ``scripts/ir_map_png.py``.
+
+Worst paths
+===========
+
+- Setup at SS, +23.5 ps: u_core.u_solver.g_lane[0].u_lane.direct_b to the
+  FMA's stage1_carry[34], inside the solver lane.
+- Hold at FF, +1.8 ps (both modes): u_core.nw_data[100] to
+  u_core.u_jacobian.entry_value[164]/D; at TT the worst is a scan input
+  (+16.2 ps) and at SS a scan port path (scan_in[3] to cfg_y[939]/SI,
+  +30.8 ps).
+- Slew, 301.5 ps at FF at _183218_/A1, 18.5 ps under the limit.
+
+The hold at FF is the thinnest margin of the release. A change that moves the
+jacobian's write path needs the ECO, whose routing of changed nets does not
+yet converge.
+
+Post-route ECO on a small design
+================================
+
+The ECO's routing stall of r2's database (3 shorts between new and kept
+nets, oscillating) suggested a second pass that releases the nets named in
+the router's markers, with their guides restored from the full route. This
+was tried on OpenROAD-flow-scripts' gcd example for ASAP7: 20 BUFx2 inserted
+on its routed database with every other cell locked, the changed nets
+rerouted alone. The first pass ended at 14 markers after 20 iterations
+(21 after the first, 4 for a dozen iterations, then 14 end-of-line markers on
+M2). Releasing the 8 kept nets named in them, with their saved guides,
+left 14 markers after 10 more iterations. The second pass is therefore not in
+the flow; r4 needed no ECO.
