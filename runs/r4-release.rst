@@ -162,6 +162,17 @@ Every item of every check passed; slack and electrical failed only on run
 r2's pending rows, under which nothing failed any more. The rows were removed
 (commit 03c6fe0). The figures of the run are in ``runs/signoff.csv``.
 
+On commit 03c6fe0 and the same build, ``signoff run
+signoff/tse_engine.toml --release -j 8`` (47 minutes) applied the release
+bars and compared its figures with that record::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tse_engine: 28 passed; not applicable: lock, frozen, antenna,
+      rebuilt, levels, faults
+
+Lock had nothing to compare in the clone, as the specification's lock is
+not part of the project; ``signoff lock`` passes in the working checkout.
+
 =====================================  ===============  ===============
 Figure (sign-off)                      r2               r4
 =====================================  ===============  ===============
@@ -184,6 +195,41 @@ The worst drop on VDD (4.29 mV) is again under the clock buffer
 clkbuf_3_0_0_core_clk_regs at (48.7, 46.2) um, and on VSS (3.33 mV) under
 the pad buffer padbuf_1924157 at (34.3, 44.3) um. doc/pictures/ir_vdd.png
 is redrawn from this run's voltage file by ``scripts/ir_map_png.py``.
+
+Hand-off views
+==============
+
+``make views`` (part of ``make signoff``) wrote every view from the final
+database and read each back; all passed. The abstract LEF has the
+database's 703 pins and 745 shapes, each on its layer and position. The
+timing models were compared with the block's own timing at the same corner,
+at the four interfaces (model minus block, in ps):
+
+======================  ============================  ===========  ===========
+Interface, port         Figure                        SS           FF
+======================  ============================  ===========  ===========
+events, evt_in_ready    clock to output, rise / fall  +0.6 / +0.5  +0.3 / +0.3
+results,                clock to output, rise / fall  +1.5 / +1.2  +0.7 / +0.7
+res_out_data[36]
+trace,                  clock to output, rise / fall  +1.1 / +0.9  +0.5 / +0.5
+trc_out_data[54]
+ring, ring_out_valid    clock to output, rise / fall  +1.4 / +1.2  +0.7 / +0.6
+inputs: evt_in_valid,   setup and hold, rise and      0.0          0.0
+res_out_ready,          fall
+trc_in_data[97],
+ring_in_valid
+======================  ============================  ===========  ===========
+
+All 24 figures of each corner are within the 2 ps limit. The loop report
+(views/loops.txt) has 24 loops, none with an exception; four of its rows::
+
+    loop           startpoint                                     endpoint                                        slack_ps  exception
+    acc0 entry0    u_core.u_evaluator.u_buffer.entry[1222]/QN     u_core.u_evaluator.u_buffer.entry[1252]/D          143.2  none
+    acc0 entry5    u_core.u_evaluator.u_buffer.entry[896]/QN      u_core.u_evaluator.u_buffer.entry[924]/D           134.4  none
+    acc2a entry2   u_core.u_evaluator.u_buffer.entry[1112]/QN     u_core.u_evaluator.u_buffer.entry[1136]/D          105.2  none
+    acc2b entry14  u_core.u_evaluator.u_buffer.entry[344]/QN      u_core.u_evaluator.u_buffer.entry[381]/D           216.8  none
+
+The worst loop is acc2a entry2 at +105.2 ps at SS.
 
 Worst paths
 ===========

@@ -9,22 +9,24 @@ flat ASAP7 design with six fakeram_256x64 SRAMs, closed at SS (0.63 V, 100 C).
 
 ![Cells by unit](doc/pictures/placed.png)
 
-*Final database of run r2 (commit 90ce971), cells coloured by unit, drawn by
-`make placement-picture`: 130,858 cells and six SRAMs on a 231.12 x 153.36 um
-core. The tables are on the south edge, the event and result buffers at the
-north corners, the trace registers in columns at the west and east edges.*
+*Final database of run r4 (flow of commit 4bd7c1b), cells coloured by unit,
+drawn by `make placement-picture`: 135,386 cells and six SRAMs on a 231.12 x
+153.36 um core. The tables are on the south edge, the event and result
+buffers at the north corners, the trace registers in columns at the west and
+east edges. The routed layout (M2 to M7) is `doc/pictures/routed.png`.*
 
-**Status: not signed off.** The closure run r2 rebuilt the block from
-synthesis and ran `make signoff` with the full `signoff run` in both modes at
-SS, TT and FF. It ends `SIGNOFF OPEN` with two misses, both in
-`signoff/pending`: hold at FF misses by 5.1 ps at 16 inputs of the result
-SRAM (whose timing model is typical only), and 16 pins exceed the 320 ps slew
-limit at FF by up to 5.3 ps. Setup is met at every corner (+9.0 ps at SS),
-and parasitics, power (41.0 mW) and static IR drop (0.59% on VDD) now pass,
-as does every other check. The post-route ECO that repairs both misses works
-up to routing, where it stalls (see below), so the final layout is the routed
-database without it. The sustained workload shows three legs per 320-cycle
-step, bit-exact.
+**Status: signed off (release 1.0).** Run r4 rebuilt the block from an empty `build/`
+in a clean clone with `make signoff` and the full `signoff run` in both modes
+at SS, TT and FF. Every check passed: setup +23.5 ps at SS, hold +1.8 ps at
+FF, no pin over the slew or capacitance limits at any corner, parasitics
+read back whole, 41.2 mW under the sustained workload and 0.61% of static
+drop on VDD. That run still listed run r2's two pending rows, and sign-off
+failed them because nothing failed under them any more; the rows are
+removed (commit 03c6fe0). On that commit, `signoff run
+signoff/tse_engine.toml --release` on the same build ended `SIGNOFF PASS`
+(28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not
+applicable), so the block is signed off at the frozen outline. The sustained workload shows three
+legs per 320-cycle step, bit-exact.
 
 ## RTL freeze
 
@@ -45,35 +47,37 @@ each run record says which. CI measures coverage from the freeze on.
 
 ## Targets and results
 
-Figures are from run r2 (commit 90ce971) unless a row names another run; sign-off
-figures are from its full `signoff run` in both modes at SS, TT and FF.
+Figures are from run r4 (commit 4bd7c1b; its record says which stages ran
+earlier, on the same files) unless a row names another run; sign-off figures are from its full `signoff run` in
+both modes at SS, TT and FF.
 
 | Target | Specification | Measured | Check, run |
 |---|---|---|---|
-| Sustained workload, step length | at most 320 cycles | 320 (`FIGURE step_cycles`) | sign-off `bench`, r2 |
-| Legs per step, bit-exact | at least 3 | 3 (`FIGURE legs_per_step`) | sign-off `bench`, r2 |
-| Bit-exact against the model | every word | every bench run and model scenario | sign-off `bench`, r2 |
-| Gate-level simulation | every run on both netlists | pass | sign-off `gatesim`, r2 |
-| Evaluation latency | at most 23 cycles | 21 at LEGS = 3 and 2 | `scripts/check_latency.sh`, r2 |
-| Setup slack, core_clk 1.25 ns at SS | >= 0 | met (+9.0 ps by the flow on the same extraction) | sign-off `slack`, r2 |
-| Hold slack at FF | >= 0 | -5.1 ps func, 16 endpoints at the result SRAM; shift met | sign-off `slack`, r2 |
-| Slew | 320 ps at every corner | 16 pins over at FF (worst 325.3 ps), none at SS or TT | sign-off `electrical`, r2 |
-| Parasitics read back | every net annotated | pass | sign-off `parasitics`, r2 |
-| Power, sustained workload | reported | 41.0 mW at TT (cells 22.0 mW, SRAMs 19.0 mW at the 3 mW budget) | sign-off `power`, r2 |
-| Static IR drop | at most 3% a rail | VDD 4.16 mV (0.59%), VSS 2.66 mV (0.38%) at TT | sign-off `ir`, r2 |
-| Clock latency at registers on port paths | within 30 ps of the mean | worst 21.1 ps (SS), 17.9 ps (FF) | sign-off `clocks` and `scripts/check_physical.sh`, r2 |
-| Accumulator loops | single cycle, no exception, setup >= 0 | 24 loops, worst +129.8 ps at SS | `scripts/check_physical.sh`, r2 |
-| Routing | M1 to M7, no overflow, no violation | no overflow, 0 router violations, no opens or shorts, 917,537 um of wire | sign-off `routing`, r2 |
-| DRC, LVS | no marker, every pin on its net | pass (DRC on 77 of 384 windows) | sign-off `drc`, `lvs`, r2 |
-| Die area | at most 37,125 um2 | 37,124 um2 | sign-off `size`, r2 |
-| Cells | about 50,000 placed (customer's estimate); 117,809 synthesized (corrected plan) | 118,714 synthesized, 130,858 placed | r2 |
-| Core utilization | 54% at the frozen netlist | 61.5% after routing (cells, taps, macros) | `scripts/check_physical.sh`, r2 |
-| SLVT share | at most 32% of cells | 7.0% of cells, 6.0% of area | `scripts/check_physical.sh`, r2 |
-| Scan | 16 chains, ring_clk alone in one | 214 ring_clk flops and 15 x 1,019 core_clk flops, every chain shifts | `scripts/check_scan.sh`, r2 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, loop report | all written and read back | `make views`, r2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: one bit of the schedule's final_slot term) | sign-off `mutants`, r2 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches | sign-off `coverage`, r2 |
-| Four-state reset | no unknown control output after reset | pass | `scripts/check_reset_x.sh`, r2 |
+| Sustained workload, step length | at most 320 cycles | 320 (`FIGURE step_cycles`) | sign-off `bench`, r4 |
+| Legs per step, bit-exact | at least 3 | 3 (`FIGURE legs_per_step`) | sign-off `bench`, r4 |
+| Bit-exact against the model | every word | every bench run and model scenario | sign-off `bench`, r4 |
+| Gate-level simulation | every run on both netlists | pass | sign-off `gatesim`, r4 |
+| Evaluation latency | at most 23 cycles | 21 at LEGS = 3 and 2 | `scripts/check_latency.sh`, r4 |
+| Setup slack, core_clk 1.25 ns at SS | >= 0 | +23.5 ps (the flow's final report reads the same) | sign-off `slack`, r4 |
+| Hold slack | >= 0 at every corner, both modes | +1.8 ps at FF (u_core.u_jacobian.entry_value[164]/D), +16.2 ps at TT, +30.8 ps at SS | sign-off `slack`, r4 |
+| Slew | 320 ps at every corner | no pin over; worst 297.3 ps (SS), 291.8 ps (TT), 301.5 ps (FF) | sign-off `electrical`, r4 |
+| Capacitance | Liberty limits | no pin over; worst 12.6 fF of 23.0 fF | sign-off `electrical`, r4 |
+| Parasitics read back | every net annotated | pass | sign-off `parasitics`, r4 |
+| Power, sustained workload | reported | 41.2 mW at TT, SRAMs at the 3 mW budget each | sign-off `power`, r4 |
+| Static IR drop | at most 3% a rail | VDD 4.29 mV (0.61%), VSS 3.33 mV (0.48%) at TT | sign-off `ir`, r4 |
+| Clock latency at registers on port paths | within 30 ps of the mean | worst 22.7 ps (SS), 17.9 ps (FF) | sign-off `clocks` and `scripts/check_physical.sh`, r4 |
+| Accumulator loops | single cycle, no exception, setup >= 0 | 24 loops, worst +105.2 ps at SS | `scripts/check_physical.sh`, r4 |
+| Routing | M1 to M7, no overflow, no violation | no overflow, 0 router violations in 9 iterations, no opens or shorts, 926,712 um of wire | sign-off `routing`, r4 |
+| DRC, LVS | no marker, every pin on its net | pass (DRC on 77 of 384 windows) | sign-off `drc`, `lvs`, r4 |
+| Die area | at most 37,125 um2 | 37,124 um2 | sign-off `size`, r4 |
+| Cells | about 50,000 placed (customer's estimate); 117,809 synthesized (corrected plan) | 118,714 synthesized, 135,386 placed | r4 |
+| Core utilization | 54% at the frozen netlist | 62.5% after routing (cells, taps, macros) | `scripts/check_physical.sh`, r4 |
+| SLVT share | at most 32% of cells | 5.9% of cells, 5.1% of area | `scripts/check_physical.sh`, r4 |
+| Scan | 16 chains, ring_clk alone in one | 214 ring_clk flops and 15 x 1,019 core_clk flops, every chain shifts | `scripts/check_scan.sh`, r4 |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, loop report | all written and read back | `make views`, r4 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (3 others equivalent), 20 of 20 | sign-off `mutants`, r4 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches | sign-off `coverage`, r4 |
+| Four-state reset | no unknown control output after reset | pass | `scripts/check_reset_x.sh`, r4 |
 
 ## Closed and open
 
@@ -81,44 +85,48 @@ Closed:
 
 - The specification and interface (`doc/`), the bit-exact model with its
   generated vectors, the full-size RTL at LEGS = 3 (frozen), the
-  self-checking testbench with coverage and mutants in CI, and the
-  constraints by mode.
+  self-checking testbench with coverage and mutants in CI (every mutant of
+  the draw caught, or proved equivalent), and the constraints by mode.
 - The flow from synthesis to GDS, driven by make with a checkpoint per
-  stage: clock trees, repair at both corners with margins derived from run
-  r1 (specification, repair margins), global and detailed routing, fill and
-  stream-out. `make signoff` rebuilds it all, runs the own checks and views
-  and the full sign-off.
+  stage: clock trees with delay pads ahead of early clock gates, repair at
+  both corners with margins derived from runs r1 to r3 (specification,
+  repair margins), global routing with two slew passes, a slew guard and
+  two hold rounds, detailed routing, fill and stream-out. `make signoff`
+  rebuilds it all, runs the own checks and views and the full sign-off, and
+  did so in one call from an empty `build/` in run r4.
+- Timing and electrical closure: setup at every corner, hold in both modes
+  at every corner, slew and capacitance at every corner, on sign-off's own
+  extraction. The flow's final report agrees with sign-off to 0.1 ps at SS
+  (setup) and FF (hold) in run r4.
 - The parasitics read-back. The 328 output registers that carried their port
   bit's name (res_out_data[27]) made SPEF readers take the port nets' inner
   nodes for pins of those registers. Synthesis now renames them, and
   `scripts/check_physical.sh` fails on any instance named like a net.
 - Power and static IR drop under the workload, judged by sign-off at the
   specification's feed points. The grid was checked for breaks on r1 and
-  kept. The drop map is in `doc/pictures/ir_vdd.png`.
-- Setup at every corner, shift-mode hold, and slew at SS and TT.
+  kept. The drop map of run r4 is in `doc/pictures/ir_vdd.png`.
+- The clock tree's spread: the pads took core_clk's flop spread at SS from
+  143.4 ps (r3) to 121.1 ps, and the midpoints' range from 91.9 to 68.4 ps,
+  on the final databases (`scripts/check_physical.sh`).
 - The hand-off views and their read-back checks (`make views`), the
   integration notes (`doc/integration.rst`) and the loop report.
 - The floorplan's placement, kept free on the measured wire lengths and
   slack between units (specification, placement).
 
-Open (each sign-off miss stands in `signoff/pending`):
+Open:
 
-- Hold at FF, -5.1 ps at 16 result SRAM inputs, and 16 pins at up to
-  325.3 ps of slew at FF (run r2). The ECO stage (`make eco`) repairs both on
-  the extracted wires (114 cells on 228 nets) and keeps every other wire, but
-  its routing stalls at 268 M1 and M2 spacing violations next to the new
-  cells. `FINAL_FROM` in `flow/config.mk` therefore feeds the routed database
-  to the final stage. Releasing the neighbouring nets' wires is the next
-  step.
-- The clock tree's spread. The tree of run r2 cut the hold buffers from
-  7,156 to 4,827, but core_clk's flops spread over 143.7 ps at SS against
-  97.4 ps in r1, because one gated branch lands 46 ps early and the flow has
-  no step that adds delay there.
-- One surviving mutant (a bit of the schedule's final_slot term) needs a
-  bench case that reaches it.
-- The release run: `make signoff` has not been run once from a clean
-  checkout and an empty `build/`. Run r2 ran each stage on the committed
-  files of commit 90ce971, in several `make` calls.
+- The post-route ECO stage (`make eco`) is not part of the release flow
+  (`FINAL_FROM = 5_2_route`), and run r4 needed none. On run r2's database
+  its routing of the changed nets ended at 3 shorts between new and kept
+  nets, oscillating between 1 and 13 markers; releasing the neighbouring
+  nets (0.5 um halo) or, on a small example design, the nets named in the
+  markers with their old guides did not converge either (run r4's record).
+  A design change after r4 therefore needs a full detailed route (69
+  minutes in r4).
+- Thin margins that the release leaves: hold at FF is +1.8 ps, and the
+  setup repair at global route did not reach its 15 ps margin at the
+  accumulator's aligned registers (+1.4 ps there); after routing the worst
+  setup is +23.5 ps at SS, on another path.
 - LEGS = 4 does not fit the 320-cycle schedule (about 326 to 331 cycles).
 - A write caught by a ring reset after its request point can land while its
   status byte reads refused. The interface states this, and the host resends
@@ -126,7 +134,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 
 The vectorless power and IR estimate (`scripts/check_power_ir.tcl`) stays as
 a stand-in for when sign-off's checks cannot run. It reads about 18 times the
-workload's power (424 mW in r2) and is not part of `make signoff`.
+workload's power (424 mW in run r2) and is not part of `make signoff`.
 
 ## Running it
 
@@ -147,7 +155,10 @@ closure stages add nothing to it.
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
 floorplan stages 3, global placement and stitching 35 (beside a CI run), the
 tree 15 and its repair 14, global routing with its repair rounds 43,
-RUN_R4_TIMES
+detailed routing 69 on 12 threads (42.1 GB peak), the final stage and GDS 4,
+the own checks and views 18 and the sign-off run 47 minutes: about four and
+a half hours from an empty `build/` on 15 cores. Detailed routing needs most
+of the memory, so nothing heavy should run beside it.
 
 | Command | What it does |
 |---|---|
@@ -174,5 +185,5 @@ RUN_R4_TIMES
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the views |
 | `scripts/` | own checks, view read-backs, the IR feed points and the pictures |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table and run records |
