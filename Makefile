@@ -74,7 +74,7 @@ $(eval $(call stamp,cts,flow/cts.tcl $(LATE) $(BUILD)/3_place.odb,$(KIT) $(FAST_
 $(eval $(call stamp,cts_repair,flow/cts_repair.tcl $(LATE) $(BUILD)/4_1_cts.odb,$(KIT) $(FAST_LIB_FILES) $(HOLD_MARGIN_PS) $(SRAM_HOLD_MARGIN_PS) $(SETUP_MARGIN_CTS_PS) $(LATE_THREADS)))
 $(eval $(call stamp,grt,flow/grt.tcl $(LATE) $(BUILD)/4_cts.odb,$(KIT) $(FAST_LIB_FILES) $(HOLD_MARGIN_GRT_PS) $(SRAM_HOLD_MARGIN_PS) $(SETUP_MARGIN_GRT_PS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(MAX_FANOUT_GRT) $(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LATE_THREADS)))
 $(eval $(call stamp,drt,flow/drt.tcl $(LATE) $(BUILD)/5_1_grt.odb,$(DETAIL_ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_THREADS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(LATE) $(BUILD)/5_2_route.odb,$(KIT) $(FAST_LIB_FILES) $(HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_NEIGHBOUR_HALO_UM) $(ROUTE_ADJUSTMENT) $(DETAIL_ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LATE_THREADS) $(ROUTE_THREADS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.sh $(LATE) $(BUILD)/5_2_route.odb,$(KIT) $(FAST_LIB_FILES) $(HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_NEIGHBOUR_HALO_UM) $(ROUTE_ADJUSTMENT) $(DETAIL_ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LATE_THREADS) $(ROUTE_THREADS)))
 $(eval $(call stamp,final,flow/final.tcl $(LATE) $(BUILD)/$(FINAL_FROM).odb,$(FILL_CELLS) $(FINAL_FROM)))
 $(eval $(call stamp,gds,$(BUILD)/final.def $(GDS_FILES),$(GDS_ALLOW_EMPTY)))
 $(eval $(call stamp,report,flow/report.tcl $(COMMON) $(wildcard constraints/*.sdc) $(BUILD)/3_place.odb,$(KIT) $(SLVT_LIMIT_PCT)))
@@ -127,7 +127,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/drt.sha
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	@$(call run,5_3_eco_extract,ECO_STEP=extract THREADS=$(LATE_THREADS) $(OPENROAD_LATE) flow/eco.tcl)
 	@$(call run,5_3_eco_repair,ECO_STEP=repair THREADS=$(LATE_THREADS) $(OPENROAD_LATE) flow/eco.tcl)
-	@$(call run,5_3_eco_route,ECO_STEP=route THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@mkdir -p $(LOGS) && THREADS=$(ROUTE_THREADS) flow/eco_route.sh $(LOGS)/5_3_eco_route.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 $(BUILD)/final.odb: $(STAMPS)/final.sha
 	@$(call run,6_final,THREADS=$(LATE_THREADS) $(OPENROAD_LATE) flow/final.tcl)

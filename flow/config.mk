@@ -83,12 +83,13 @@ SLEW_MARGIN_PCT ?= 30
 CAP_MARGIN_PCT  ?= 20
 MAX_FANOUT_GRT  ?= 64
 
-# post-route ECO. Its routing of the changed nets ends on 3 shorts against kept
-# wires next to new cells (run r2's database), so the final stage takes the
-# routed database until that is solved; make eco still runs the stage.
+# post-route ECO on the routed database. Its routing keeps every net's guides,
+# so that the router can move kept wires next to its markers; on run r4's
+# database it ended with no violation (run r5). The final stage takes the
+# ECO's database; FINAL_FROM = 5_2_route skips the ECO.
 ECO_SLEW_MARGIN_PCT ?= 20
 ECO_NEIGHBOUR_HALO_UM ?=
-FINAL_FROM     ?= 5_2_route
+FINAL_FROM     ?= 5_3_eco
 DETAIL_ROUTE_ITERATIONS ?= 64
 FILL_CELLS     := $(foreach t,$(VT_TAGS),DECAPx10_ASAP7_75t_$(t) DECAPx6_ASAP7_75t_$(t) DECAPx4_ASAP7_75t_$(t) \
                     DECAPx2_ASAP7_75t_$(t) DECAPx1_ASAP7_75t_$(t) FILLER_ASAP7_75t_$(t) FILLERxp5_ASAP7_75t_$(t))

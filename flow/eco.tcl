@@ -18,24 +18,54 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# Routing of the changed nets, the only ones left with guides
+# Routing of the changed nets. Every net keeps its guides from global
+# routing. The router reads each net that still has its wires as routed: its
+# first three passes route only the nets without wires, and the later ones may
+# rip up a kept net next to a marker and route it again inside its guides.
+# Without guides a kept net cannot move, and on run r2's database the markers
+# between new cells and kept wires then stood to the last pass.
 if {$::env(ECO_STEP) eq "route"} {
   read_db $results/5_3_eco_placed.odb
-  set guided 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[llength [$net getGuides]] > 0} { incr guided }
+  set block [ord::get_db_block]
+  set f [open $results/5_3_eco_changed.txt]
+  set changed [dict create]
+  foreach name [split [string trim [read $f]] "\n"] { dict set changed $name 1 }
+  close $f
+
+  # The router can stop with DRT-1231, a pin without an access point, on a
+  # kept net far from any change: on run r4's database it stopped so at the
+  # scan enable of u_core.u_evaluator.slope_delay[3][7], with no new cell
+  # within 2 um. flow/eco_route.sh then lists the pin and starts this session
+  # again, which removes the wires of that pin's net too, so that the net is
+  # routed again along its guides. A second route in the same session kept
+  # the first one's markers and never cleared them.
+  if {[file exists $results/5_3_eco_release.txt]} {
+    set f [open $results/5_3_eco_release.txt]
+    foreach pin [split [string trim [read $f]] "\n"] {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin" }
+      set net [$iterm getNet]
+      if {[llength [$net getGuides]] == 0} { error "eco: net [$net getName] of pin $pin has no guides" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set changed [$net getName] 1
+      puts "eco: pin $pin had no access point in an earlier attempt; its net [$net getName] is routed again"
+    }
+    close $f
   }
+  puts "eco: [dict size $changed] changed nets to route"
 
   # The router checks the kept wires of the clock nets against their
   # non-default rule again, and in run r2 it flagged 265 spacing markers
   # between kept clock wires and the rails at clock buffer pins, where the full
-  # route had left none and the ECO had changed nothing; without guides those
-  # nets cannot move, so the markers stood to the last iteration. The rule is
-  # taken off the nets that are not routed here for the length of the route,
-  # and put back after it; their wires stay as they are.
+  # route had left none and the ECO had changed nothing. The rule is taken off
+  # the kept nets for the length of the route, and put back after it.
   set ndr_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[llength [$net getGuides]] > 0} continue
+  foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]]} continue
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} continue
     lappend ndr_nets [list $net $rule]
@@ -43,14 +73,34 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   puts "eco: non-default rule set aside on [llength $ndr_nets] kept nets"
 
-  # The router stops when it finds no guides.
-  if {$guided > 0} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $reports/eco_drc.txt \
-      -drc_report_iter_step 10 -verbose 1
-    check_antennas -report_file $reports/eco_antennas.txt
+  # Size of the wire of every kept net (its points and its entries), to count
+  # the nets that the router changes
+  proc wire_lengths {block changed} {
+    set lengths [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+      set wire [$net getWire]
+      dict set lengths [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire count] [$wire length]"}]
+    }
+    return $lengths
   }
+  set kept_before [wire_lengths $block $changed]
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $reports/eco_drc.txt \
+    -drc_report_iter_step 10 -verbose 1
+  set markers [[$block findMarkerCategory DRC] getMarkerCount]
+  puts "eco: $markers router violations after detailed routing"
+  check_antennas -report_file $reports/eco_antennas.txt
+
+  set kept_after [wire_lengths $block $changed]
+  set moved 0
+  dict for {name length} $kept_before {
+    if {[dict get $kept_after $name] ne $length} { incr moved }
+  }
+  puts "eco: [dict size $kept_before] kept nets, $moved of them routed again by the router"
   foreach entry $ndr_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
@@ -229,16 +279,7 @@ if {[info exists ::env(ECO_NEIGHBOUR_HALO_UM)] && $::env(ECO_NEIGHBOUR_HALO_UM) 
   puts "eco: $neighbours neighbouring nets released, [dict size $changed] nets to route"
 }
 
-# Guides only for the changed nets. The router assigns tracks to every guide it
-# reads, so the guides of untouched nets would send the whole design through
-# track assignment again, as in a full route.
-set guided 0
-foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]]} {
-    incr guided
-  } else {
-    $net clearGuides
-  }
-}
-puts "eco: guides kept for $guided nets"
+set f [open $results/5_3_eco_changed.txt w]
+puts $f [join [lsort [dict keys $changed]] "\n"]
+close $f
 save_stage 5_3_eco_placed.odb
