@@ -877,10 +877,17 @@ After routing, the ECO stage repairs on extracted parasitics with small
 margins of its own (3 ps of setup and hold, 20% of slew against sign-off's
 320 ps, and the full 10 ps of hold at the SRAM inputs, because the SRAM has a
 typical-only model derated 10%). It removes the wires of the changed nets
-only, and the detailed router reconnects them while every other wire stays.
-The router checks the kept clock wires against their non-default rule again
+only and keeps every net's global-route guides. The detailed router routes
+the changed nets first and may then move kept wires next to its markers,
+within their guides: in run r5 it moved 98 of 134,823 kept nets and left the
+rest as they were. Where the router stops on a pin without an access point
+(DRT-1231), the stage routes that pin's net again in a fresh session. The
+router checks the kept clock wires against their non-default rule again
 and flags spacing to the rails at clock buffer pins that the full route left
 clean, so the rule is set aside on kept nets for the length of the ECO route.
+The rule keeps each layer's default width and doubles the spacing, so the
+kept clock wires keep their geometry; the final stage takes the ECO's
+database.
 
 
 Power grid and IR drop

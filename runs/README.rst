@@ -85,6 +85,17 @@ records beside this file give the cause and the fix.
      - 135,386 cells, 62.5% of the core
      - `r4 release run <r4-release.rst>`_
 
+   * - r5
+     - f23d3ea RTL, flow of 61cbd18; the post-route ECO on r4's routed database
+     - ECO, GDS and full sign-off (both modes, SS, TT, FF); every check passed
+     - +23.5 (sign-off, extracted, propagated clocks)
+     - 0
+     - +3.7 at FF
+     - none
+     - 0 router violations after the ECO, drc and lvs pass
+     - 135,400 cells, 62.5% of the core
+     - `r5 post-route ECO <r5-eco.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 
