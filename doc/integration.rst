@@ -11,8 +11,9 @@ fakeram_256x64 SRAMs, running on core_clk at 800 MHz and ring_clk at 100 MHz.
 
 Behaviour at the ports is specified in *tse_engine Interface* and the design
 in *tse_engine Specification*. Figures measured on a layout come from the
-run named in each table. Run r4 is the release run, r2 the closure run and r1
-the first full pass.
+run named in each table. Run r5 is the release run (run r4's routed database
+after the post-route ECO), r4 the run that rebuilt the block from an empty
+build, r2 the closure run and r1 the first full pass.
 
 
 Outline and pins
@@ -29,8 +30,8 @@ um from it. The core has a 2.16 um margin on every side of the die.
    Die                       235.44 x 157.68 um, 37,124 um\ :sup:`2`
    Core                      231.12 x 153.36 um, from (2.16, 2.16) to
                              (233.28, 155.52)
-   Cells                     135,386 placed cells and six SRAMs, 62.5% of the
-                             core with taps and macros (run r4)
+   Cells                     135,400 placed cells and six SRAMs, 62.5% of the
+                             core with taps and macros (run r5)
    M7 supply straps          y 2.151 to 155.529 um
    Trace band                y 59.35 to 98.21 um, 42% of its M6 tracks held for
                              the trace bus
@@ -116,7 +117,7 @@ block's drop must then be recomputed with them. The analysis counts each SRAM
 at 3 mW (4.8 mA at 0.63 V) and the cells at the activity of the sustained
 workload run. The drop along an SRAM's own rails is estimated at about 3 mV.
 
-.. table:: Power and static drop (sign-off of run r4, TT, sustained workload)
+.. table:: Power and static drop (sign-off of run r5, TT, sustained workload)
 
    =============================  =====================================
    Figure                         Value
@@ -147,19 +148,19 @@ their average. The mean is taken over the midpoints of the flops, so the SRAM
 clock pins and the clock gates are left out. Port registers are the registers
 that connect to a port.
 
-.. table:: Clock insertion delay in ps (run r4)
+.. table:: Clock insertion delay in ps (run r5)
 
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
    Clock     Corner  Early min  Late max   Spread  Midpoints   Mean (midpoint)  Port registers, worst
                                                                                 offset from the mean
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
-   core_clk  SS      331.4      452.6      121.1   354.6 to    375.7            +22.7 (769 registers)
+   core_clk  SS      331.5      452.6      121.0   354.6 to    375.8            +22.6 (769 registers)
                                                    423.0
-   core_clk  FF      188.7      266.3      77.6    201.3 to    216.3            +17.9 (769 registers)
+   core_clk  FF      188.8      266.3      77.6    201.4 to    216.4            +17.8 (769 registers)
                                                    249.6
-   ring_clk  SS      110.5      138.9      28.3    119.1 to    124.8            -5.7 (177 registers)
-                                                   129.1
-   ring_clk  FF      59.9       79.9       20.0    64.2 to     70.0             -5.8 (177 registers)
+   ring_clk  SS      110.6      138.9      28.3    119.1 to    124.9            -5.7 (177 registers)
+                                                   129.2
+   ring_clk  FF      59.9       79.9       20.0    64.3 to     70.0             -5.8 (177 registers)
                                                    74.2
    ========  ======  =========  =========  ======  ==========  ===============  ==========================
 
@@ -169,18 +170,18 @@ Sign-off times each corner in a session of its own and picks the reference
 register of the port budgets there. The stand-alone SDC views name the
 register and its arrival.
 
-.. table:: Mean arrival at the registers in ps, by sign-off (run r4)
+.. table:: Mean arrival at the registers in ps, by sign-off (run r5)
 
    ======  ========  ========
    Corner  core_clk  ring_clk
    ======  ========  ========
-   SS      375.7     124.8
-   TT      277.0     90.8
-   FF      221.5     72.6
+   SS      375.8     124.9
+   TT      277.1     90.8
+   FF      221.6     72.6
    ======  ========  ========
 
-The flow's own figure at FF (216.3 ps for core_clk) differs from sign-off's
-by 5 ps, as in runs r1 and r2, while at SS the two agree. We have not found
+The flow's own figure at FF (216.4 ps for core_clk) differs from sign-off's
+by 5 ps, as in runs r1, r2 and r4, while at SS the two agree. We have not found
 why the two timings differ at FF.
 
 
@@ -336,7 +337,7 @@ from scan_in[n] to scan_out[n]. The scan flops are SDFH cells with a QN output
 only, so the data inverts at every flop, and a chain with an odd number of
 flops delivers its pattern inverted.
 
-.. table:: Scan chains (run r4)
+.. table:: Scan chains (run r5)
 
    =======  ========  ================  ==========
    Chain    Clock     Flops             Output
@@ -347,7 +348,7 @@ flops delivers its pattern inverted.
    =======  ========  ================  ==========
 
 Every chain shifted through its length in the scan shift simulation on the
-final netlist of run r4.
+final netlist of run r5.
 
 In shift mode scan_en is high and both clocks run at 5 ns (200 MHz). scan_en
 opens every clock gate through its test-enable pin and holds each SRAM's chip
@@ -401,10 +402,10 @@ endpoints, and sign-off times them.
 Estimated or not checked
 ========================
 
-Run r4 passed every check of sign-off. The items below were still estimated
+Run r5 passed every check of sign-off. The items below were still estimated
 or left out, or leave little margin.
 
-.. table:: Estimates, gaps and thin margins (run r4)
+.. table:: Estimates, gaps and thin margins (run r5)
 
    ==========================  ===================================================================
    Item                        State
@@ -416,17 +417,17 @@ or left out, or leave little margin.
    SRAM layout                 The SRAM has no layout in the kit. Its cell is empty in the GDS,
                                and DRC and LVS take it as a black box from its LEF pins.
    DRC                         Sign-off ran the deck on 77 of the die's 384 windows and found no
-                               marker in the judged rules. 38,195 markers in 15 rules that stock
+                               marker in the judged rules. 38,229 markers in 15 rules that stock
                                blocks also break were not judged.
    LVS                         The kit has no LVS deck. The GDS's metal and vias were traced to
                                the cells' pins, and no device was extracted.
    Antenna                     Not checked, because the kit has no antenna rules.
    Parasitics                  The kit has one set of extraction rules, so SS and FF use the same
                                RC.
-   Hold                        +1.8 ps at FF in both modes, inside the jacobian register file.
+   Hold                        +3.7 ps at FF in both modes, inside the jacobian register file.
                                The block's hold is met but thin, so a top that times it flat
                                should not count on more margin there.
-   Slew                        Worst 301.5 ps at FF against the 320 ps limit.
+   Slew                        Worst 256.5 ps at SS against the 320 ps limit.
    FF libraries                The fast SIMPLE RVT library has XOR, XNOR and HA arcs that the
                                slow one lacks.
    Non-default rule nets       Checked against the LEF's spacing, not against their rule's.

@@ -19,7 +19,7 @@ markers then stood between new cells and kept wires to the last pass
 (268 markers from the sixth iteration on). A trial on ORFS's small gcd
 example for ASAP7 (20 BUFx2 inserted on nets with four or more pins, 40
 nets changed, every other cell locked) compared the two ways in the same
-script:
+script, runs/r5-gcd-trial.tcl:
 
 ==========================================  =================  ==================
 Router violations after each iteration      Guides of changed  Guides of every
@@ -27,7 +27,8 @@ Router violations after each iteration      Guides of changed  Guides of every
 ==========================================  =================  ==================
 0, 1, 2 (optimization: new nets only)       21, 4, 4           21, 4, 4
 3 (guides tiles)                            4                  0
-4 to 20                                     4                  not needed
+4 to 20                                     4 to the 16th,     not needed
+                                            14 from the 17th
 ==========================================  =================  ==================
 
 The router reads every net that still has wires as routed. Its first three
@@ -53,9 +54,9 @@ The repair (below) changed 28 nets. Three attempts routed them:
 
 2. The same, with the pin's net released and ``detailed_route`` called a
    second time in the same session. The second route started with the
-   first one's 237 markers, and from its fourth iteration to its 64th the
-   count stayed at 237 with no change (17 minutes). Its database was
-   discarded.
+   first one's 237 markers; its count fell from 1,127 after the first
+   iteration to 237 at the fourth and stayed at 237 to the 64th (17
+   minutes). Its database was discarded.
 
 3. Commit 61cbd18: ``flow/eco_route.sh`` starts a fresh session after a
    DRT-1231, and that session removes the wires of each listed pin's net, so
@@ -72,11 +73,12 @@ The repair (below) changed 28 nets. Three attempts routed them:
    whole stage 36 minutes (extraction 1, repair 4, the stopped session 8,
    the second 23). ``check_antennas`` found no violation.
 
-The 890 violations after the first iteration lie on M2 to M7 (shorts,
-end-of-line and cut spacing), many more than 29 nets would make on their
-own; the first session had 237 of them at 30% of the same iteration, so
-they come from the kept design as the router reads it back, not from the
-changes, and the later iterations removed them by moving kept nets.
+The 890 violations after the first iteration lie on M1 to M7, most of them
+shorts, end-of-line and cut-spacing markers on M2 to M6. Both sessions that
+reached 30% of the first iteration had 237 by then. Which nets they involved
+was not read, since the router writes its marker report only every tenth
+iteration; the later iterations removed them all, moving the 98 kept nets
+below.
 
 Kept wires
 ==========
@@ -163,6 +165,16 @@ moved to scan inputs of the same register file (entry_value[1754] and
 slew repair's 13 buffers took the worst slew down by 41 to 55 ps at each
 corner. The worst drops sit where r4's did, under clkbuf_3_0_0_core_clk_regs
 (VDD, 4.29 mV) and padbuf_1924157 (VSS, 3.33 mV).
+
+On commit 4ec5fa2, which adds this record and the run's
+``runs/signoff.csv``, and the same build, ``signoff run
+signoff/tse_engine.toml --release -j 8`` (52 minutes) applied the release
+bars and compared its figures with that record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tse_engine: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
 
 What follows
 ============

@@ -9,24 +9,27 @@ flat ASAP7 design with six fakeram_256x64 SRAMs, closed at SS (0.63 V, 100 C).
 
 ![Cells by unit](doc/pictures/placed.png)
 
-*Final database of run r4 (flow of commit 4bd7c1b), cells coloured by unit,
-drawn by `make placement-picture`: 135,386 cells and six SRAMs on a 231.12 x
-153.36 um core. The tables are on the south edge, the event and result
+*Final database of run r5 (run r4's routed database after the post-route ECO
+of commit 61cbd18), cells coloured by unit, drawn by `make placement-picture`:
+135,400 cells and six SRAMs on a 231.12 x 153.36 um core. The tables are on the south edge, the event and result
 buffers at the north corners, the trace registers in columns at the west and
 east edges. The routed layout (M2 to M7) is `doc/pictures/routed.png`.*
 
-**Status: signed off (release 1.0).** Run r4 rebuilt the block from an empty `build/`
-in a clean clone with `make signoff` and the full `signoff run` in both modes
-at SS, TT and FF. Every check passed: setup +23.5 ps at SS, hold +1.8 ps at
-FF, no pin over the slew or capacitance limits at any corner, parasitics
-read back whole, 41.2 mW under the sustained workload and 0.61% of static
-drop on VDD. That run still listed run r2's two pending rows, and sign-off
-failed them because nothing failed under them any more; the rows are
-removed (commit 03c6fe0). On that commit, `signoff run
-signoff/tse_engine.toml --release` on the same build ended `SIGNOFF PASS`
-(28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not
-applicable), so the block is signed off at the frozen outline. The sustained workload shows three
-legs per 320-cycle step, bit-exact.
+**Status: signed off (release 1.1).** Run r5 ran the post-route ECO stage
+(`make eco`, commit 61cbd18) on the routed database of run r4, which had
+rebuilt the block from an empty `build/` in a clean clone. The ECO repaired
+slew and hold on extracted parasitics, routed its 29 nets and ended with no
+router violation. `make signoff` on its result, with the full `signoff run`
+in both modes at SS, TT and FF, passed every check: setup +23.5 ps at SS,
+hold +3.7 ps at FF, no pin over the slew or capacitance limits at any
+corner (worst slew 256.5 ps), parasitics read back whole, 41.2 mW under the
+sustained workload and 0.61% of static drop on VDD. `signoff run signoff/tse_engine.toml --release` on
+commit 4ec5fa2 and the same build then ended `SIGNOFF PASS` (29 checks
+passed, the specification's lock and run r5's record of 17 figures among
+them; frozen, antenna, rebuilt, levels and faults not applicable), so the
+block is signed off at the frozen outline. The
+sustained workload shows three legs per 320-cycle step, bit-exact. Release
+1.0 was run r4's database without the ECO.
 
 ## RTL freeze
 
@@ -47,37 +50,38 @@ each run record says which. CI measures coverage from the freeze on.
 
 ## Targets and results
 
-Figures are from run r4 (commit 4bd7c1b; its record says which stages ran
-earlier, on the same files) unless a row names another run; sign-off figures are from its full `signoff run` in
-both modes at SS, TT and FF.
+Figures are from run r5 (flow of commit 61cbd18: run r4's stages up to
+detailed routing, then the ECO, the final stage, the views and the checks)
+unless a row names another run; sign-off figures are from its full `signoff
+run` in both modes at SS, TT and FF.
 
 | Target | Specification | Measured | Check, run |
 |---|---|---|---|
-| Sustained workload, step length | at most 320 cycles | 320 (`FIGURE step_cycles`) | sign-off `bench`, r4 |
-| Legs per step, bit-exact | at least 3 | 3 (`FIGURE legs_per_step`) | sign-off `bench`, r4 |
-| Bit-exact against the model | every word | every bench run and model scenario | sign-off `bench`, r4 |
-| Gate-level simulation | every run on both netlists | pass | sign-off `gatesim`, r4 |
-| Evaluation latency | at most 23 cycles | 21 at LEGS = 3 and 2 | `scripts/check_latency.sh`, r4 |
-| Setup slack, core_clk 1.25 ns at SS | >= 0 | +23.5 ps (the flow's final report reads the same) | sign-off `slack`, r4 |
-| Hold slack | >= 0 at every corner, both modes | +1.8 ps at FF (u_core.u_jacobian.entry_value[164]/D), +16.2 ps at TT, +30.8 ps at SS | sign-off `slack`, r4 |
-| Slew | 320 ps at every corner | no pin over; worst 297.3 ps (SS), 291.8 ps (TT), 301.5 ps (FF) | sign-off `electrical`, r4 |
-| Capacitance | Liberty limits | no pin over; worst 12.6 fF of 23.0 fF | sign-off `electrical`, r4 |
-| Parasitics read back | every net annotated | pass | sign-off `parasitics`, r4 |
-| Power, sustained workload | reported | 41.2 mW at TT, SRAMs at the 3 mW budget each | sign-off `power`, r4 |
-| Static IR drop | at most 3% a rail | VDD 4.29 mV (0.61%), VSS 3.33 mV (0.48%) at TT | sign-off `ir`, r4 |
-| Clock latency at registers on port paths | within 30 ps of the mean | worst 22.7 ps (SS), 17.9 ps (FF) | sign-off `clocks` and `scripts/check_physical.sh`, r4 |
-| Accumulator loops | single cycle, no exception, setup >= 0 | 24 loops, worst +105.2 ps at SS | `scripts/check_physical.sh`, r4 |
-| Routing | M1 to M7, no overflow, no violation | no overflow, 0 router violations in 9 iterations, no opens or shorts, 926,712 um of wire | sign-off `routing`, r4 |
-| DRC, LVS | no marker, every pin on its net | pass (DRC on 77 of 384 windows) | sign-off `drc`, `lvs`, r4 |
-| Die area | at most 37,125 um2 | 37,124 um2 | sign-off `size`, r4 |
-| Cells | about 50,000 placed (customer's estimate); 117,809 synthesized (corrected plan) | 118,714 synthesized, 135,386 placed | r4 |
-| Core utilization | 54% at the frozen netlist | 62.5% after routing (cells, taps, macros) | `scripts/check_physical.sh`, r4 |
-| SLVT share | at most 32% of cells | 5.9% of cells, 5.1% of area | `scripts/check_physical.sh`, r4 |
-| Scan | 16 chains, ring_clk alone in one | 214 ring_clk flops and 15 x 1,019 core_clk flops, every chain shifts | `scripts/check_scan.sh`, r4 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, loop report | all written and read back | `make views`, r4 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (3 others equivalent), 20 of 20 | sign-off `mutants`, r4 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches | sign-off `coverage`, r4 |
-| Four-state reset | no unknown control output after reset | pass | `scripts/check_reset_x.sh`, r4 |
+| Sustained workload, step length | at most 320 cycles | 320 (`FIGURE step_cycles`) | sign-off `bench`, r5 |
+| Legs per step, bit-exact | at least 3 | 3 (`FIGURE legs_per_step`) | sign-off `bench`, r5 |
+| Bit-exact against the model | every word | every bench run and model scenario | sign-off `bench`, r5 |
+| Gate-level simulation | every run on both netlists | pass | sign-off `gatesim`, r5 |
+| Evaluation latency | at most 23 cycles | 21 at LEGS = 3 and 2 | `scripts/check_latency.sh`, r5 |
+| Setup slack, core_clk 1.25 ns at SS | >= 0 | +23.5 ps (the flow's final report reads the same) | sign-off `slack`, r5 |
+| Hold slack | >= 0 at every corner, both modes | +3.7 ps at FF (u_core.u_jacobian.entry_value[1754]/SI; the flow's final report reads the same), +13.3 ps at TT, +22.2 ps at SS | sign-off `slack`, r5 |
+| Slew | 320 ps at every corner | no pin over; worst 256.5 ps (SS), 243.0 ps (TT), 246.3 ps (FF) | sign-off `electrical`, r5 |
+| Capacitance | Liberty limits | no pin over; worst 12.6 fF of 23.0 fF | sign-off `electrical`, r5 |
+| Parasitics read back | every net annotated | pass | sign-off `parasitics`, r5 |
+| Power, sustained workload | reported | 41.2 mW at TT, SRAMs at the 3 mW budget each | sign-off `power`, r5 |
+| Static IR drop | at most 3% a rail | VDD 4.29 mV (0.61%), VSS 3.33 mV (0.48%) at TT | sign-off `ir`, r5 |
+| Clock latency at registers on port paths | within 30 ps of the mean | worst 22.6 ps (SS), 17.8 ps (FF) | sign-off `clocks` and `scripts/check_physical.sh`, r5 |
+| Accumulator loops | single cycle, no exception, setup >= 0 | 24 loops, worst +105.2 ps at SS | `scripts/check_physical.sh`, r5 |
+| Routing | M1 to M7, no overflow, no violation | no overflow, 0 router violations (r4's route in 9 iterations, the ECO's in 7), no opens or shorts, 926,843 um of wire | sign-off `routing`, r5 |
+| DRC, LVS | no marker, every pin on its net | pass (DRC on 77 of 384 windows) | sign-off `drc`, `lvs`, r5 |
+| Die area | at most 37,125 um2 | 37,124 um2 | sign-off `size`, r5 |
+| Cells | about 50,000 placed (customer's estimate); 117,809 synthesized (corrected plan) | 118,714 synthesized, 135,400 placed | r5 |
+| Core utilization | 54% at the frozen netlist | 62.5% after routing (cells, taps, macros) | `scripts/check_physical.sh`, r5 |
+| SLVT share | at most 32% of cells | 5.9% of cells, 5.1% of area | `scripts/check_physical.sh`, r5 |
+| Scan | 16 chains, ring_clk alone in one | 214 ring_clk flops and 15 x 1,019 core_clk flops, every chain shifts | `scripts/check_scan.sh`, r5 |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, loop report | all written and read back | `make views`, r5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (3 others equivalent), 20 of 20 | sign-off `mutants`, r5 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches | sign-off `coverage`, r5 |
+| Four-state reset | no unknown control output after reset | pass | `scripts/check_reset_x.sh`, r5 |
 
 ## Closed and open
 
@@ -94,17 +98,24 @@ Closed:
   two hold rounds, detailed routing, fill and stream-out. `make signoff`
   rebuilds it all, runs the own checks and views and the full sign-off, and
   did so in one call from an empty `build/` in run r4.
+- The post-route ECO (`make eco`): slew, setup and hold repair on
+  extracted parasitics with the functional and shift paths in one SDC, then
+  routing of the changed nets only, with every net's guides kept so that the
+  router can move kept wires next to its markers (98 of 134,823 in run r5),
+  and a fresh session after a DRT-1231 stop. On r4's routed database it
+  ended with no router violation and a sign-off pass (run r5); the final
+  stage takes its database (`FINAL_FROM = 5_3_eco`).
 - Timing and electrical closure: setup at every corner, hold in both modes
   at every corner, slew and capacitance at every corner, on sign-off's own
   extraction. The flow's final report agrees with sign-off to 0.1 ps at SS
-  (setup) and FF (hold) in run r4.
+  (setup) and FF (hold) in runs r4 and r5.
 - The parasitics read-back. The 328 output registers that carried their port
   bit's name (res_out_data[27]) made SPEF readers take the port nets' inner
   nodes for pins of those registers. Synthesis now renames them, and
   `scripts/check_physical.sh` fails on any instance named like a net.
 - Power and static IR drop under the workload, judged by sign-off at the
   specification's feed points. The grid was checked for breaks on r1 and
-  kept. The drop map of run r4 is in `doc/pictures/ir_vdd.png`.
+  kept. The drop map of run r5 is in `doc/pictures/ir_vdd.png`.
 - The clock tree's spread: the pads took core_clk's flop spread at SS from
   143.4 ps (r3) to 121.1 ps, and the midpoints' range from 91.9 to 68.4 ps,
   on the final databases (`scripts/check_physical.sh`).
@@ -115,18 +126,14 @@ Closed:
 
 Open:
 
-- The post-route ECO stage (`make eco`) is not part of the release flow
-  (`FINAL_FROM = 5_2_route`), and run r4 needed none. On run r2's database
-  its routing of the changed nets ended at 3 shorts between new and kept
-  nets, oscillating between 1 and 13 markers; releasing the neighbouring
-  nets (0.5 um halo) or, on a small example design, the nets named in the
-  markers with their old guides did not converge either (run r4's record).
-  A design change after r4 therefore needs a full detailed route (69
-  minutes in r4).
-- Thin margins that the release leaves: hold at FF is +1.8 ps, and the
-  setup repair at global route did not reach its 15 ps margin at the
-  accumulator's aligned registers (+1.4 ps there); after routing the worst
-  setup is +23.5 ps at SS, on another path.
+- Thin margins that the release leaves: hold at FF is +3.7 ps (the ECO
+  repairs hold to a 3 ps margin), and the setup repair at global route did
+  not reach its 15 ps margin at the accumulator's aligned registers (+1.4 ps
+  there in r4); after routing the worst setup is +23.5 ps at SS, on another
+  path.
+- The router's DRT-1231 stop in the ECO came on a net that the ECO did not
+  touch, on a database that its own full route had left clean; the stage
+  works around it by routing that net again, and the cause is not known.
 - LEGS = 4 does not fit the 320-cycle schedule (about 326 to 331 cycles).
 - A write caught by a ring reset after its request point can land while its
   status byte reads refused. The interface states this, and the host resends
@@ -149,22 +156,27 @@ global placement with the floorplan and scan checks), the scan shift
 simulation on the placed netlist (`make check-scan`) and `signoff run --early`
 on the placed database. A run from a clean clone of cb32f7c with an empty
 HOME passed all 11 steps in 55 minutes on 15 cores, 45 of them in the flow
-step, while run r4 shared the machine. CI has no stage past placement, so the
-closure stages add nothing to it.
+step (global placement takes most of it), while run r4 shared the machine;
+the landing CI run on commit b851788 passed in 3,303 s. CI has no stage past
+placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
 floorplan stages 3, global placement and stitching 35 (beside a CI run), the
 tree 15 and its repair 14, global routing with its repair rounds 43,
 detailed routing 69 on 12 threads (42.1 GB peak), the final stage and GDS 4,
 the own checks and views 18 and the sign-off run 47 minutes: about four and
-a half hours from an empty `build/` on 15 cores. Detailed routing needs most
-of the memory, so nothing heavy should run beside it.
+a half hours from an empty `build/` on 15 cores. Since the ECO stage is part
+of the flow, `make signoff` adds it after detailed routing: 36 minutes in
+run r5 (extraction 1, repair 4, a routing session stopped by DRT-1231 8, the
+second session 23, 40.0 GB peak), and the final stage, checks and sign-off
+took 73 minutes there. Detailed routing needs most of the memory, so
+nothing heavy should run beside it.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/tse_engine/` |
 | `make cts`, `make route`, `make gds` | clock trees and repair, routing, fill and GDS |
-| `make eco` | post-route ECO on the routed database (see the open list) |
+| `make eco` | post-route ECO on the routed database: repair on extracted parasitics, routing of the changed nets |
 | `make views` | hand-off views into `build/tse_engine/views/`, each read back |
 | `make ci-flow` | flow through global placement, reports and floorplan check |
 | `make check-scan` | scan shift simulation on the placed netlist |
