@@ -2,6 +2,53 @@
 tse_engine Release Notes
 =========================
 
+Version 1.1
+===========
+
+Release run: run r5, the post-route ECO stage (``make eco``, flow of commit
+61cbd18) on the routed database of run r4, then ``make signoff
+SIGNOFF_ARGS=--record`` on its result; every stage up to detailed routing
+is run r4's, whose stamps matched the files of 61cbd18. The full sign-off
+ended ``SIGNOFF PASS`` (28 checks passed, the specification's lock
+included). The release run (``signoff run signoff/tse_engine.toml
+--release``) on commit 4ec5fa2 and the same build ended ``SIGNOFF PASS``:
+29 checks passed, run r5's record of 17 figures included, and frozen,
+antenna, rebuilt, levels and faults had nothing to judge.
+
+The record of the run is *r5: post-route ECO on run r4's routed database*
+in the run records.
+
+Changes from 1.0
+----------------
+
+- The final stage takes the post-route ECO's database. The ECO added 13
+  slew buffers and one hold buffer, routed 29 nets and moved the wires of 98
+  of the 134,823 nets that it left alone; the router ended with no
+  violation.
+- Hold at FF: +3.7 ps in both modes (1.0: +1.8 ps). Worst slew: 256.5 ps
+  at SS (1.0: 301.5 ps at FF). Setup (+23.5 ps at SS), power (41.2 mW) and
+  static drop (0.61% on VDD) are unchanged.
+- 135,400 placed cells (1.0: 135,386); 926,843 um of wire.
+- The clock nets' non-default rule is no longer marked on their segments in
+  the DEF; their geometry is unchanged (*r5: post-route ECO on run r4's
+  routed database*, kept wires).
+
+The contents are those of 1.0 below, with these figures.
+
+Open items
+----------
+
+- Hold at FF has 3.7 ps of margin, inside the jacobian register file.
+- The router stopped once with DRT-1231 on a net that the ECO did not
+  touch; the stage routes such a net again, and the cause is not known.
+- The SRAM's timing is from a typical-only model, derated 10%, and its cell
+  is empty in the GDS; DRC ran on 77 of the die's 384 windows; the kit has
+  no LVS deck and no antenna rules (*tse_engine Integration*, estimated or
+  not checked).
+- LEGS = 4 does not fit the 320-cycle schedule.
+- A write caught by a ring reset after its request point can land while its
+  status byte reads refused (*tse_engine Interface*).
+
 Version 1.0
 ===========
 
