@@ -116,9 +116,14 @@ Final stage and sign-off
 ========================
 
 The final stage's own report on its extraction read setup +23.5 ps at SS
-and hold +3.7 ps at FF, now at u_core.u_jacobian.entry_value[1754]/SI, an
-endpoint whose neighbouring wires the router moved; design area 22,158 um2,
-63% utilization.
+and hold +3.7 ps at FF, now at u_core.u_jacobian.entry_value[1754]/SI;
+design area 22,158 um2, 63% utilization. That scan input sits on net
+_007945_, one of the 14 nets that the slew repair split: the new buffer
+wire36837 took the net's other loads, and the scan input stayed on the
+driver's side (entry_value[666]/QN) with only the buffer's input and one
+gate input beside it. The repair's own estimate, which
+has no wire yet for the changed nets, did not show it among the worst hold
+endpoints (it read +5.6 ps at another scan input).
 
 ``make signoff SIGNOFF_ARGS=--record`` then ran the final stage on the
 ECO's database, the own checks (physical, views, scan, latency and reset_x,
@@ -160,10 +165,12 @@ u_fma.stage1_carry[34]). The worst hold endpoint at FF is now
 u_core.u_jacobian.entry_value[1754]/SI, from entry_value[666], in both
 modes; the flow's final report read the same +3.7 ps. r4's worst,
 entry_value[164]/D, got the ECO's hold buffer. At TT and SS the worst hold
-moved to scan inputs of the same register file (entry_value[1754] and
-[744]) at 13.3 and 22.2 ps, which the ECO's 3 ps margin does not reach. The
-slew repair's 13 buffers took the worst slew down by 41 to 55 ps at each
-corner. The worst drops sit where r4's did, under clkbuf_3_0_0_core_clk_regs
+fell as well, to 13.3 ps at entry_value[1754]/SI and 22.2 ps at
+entry_value[744]/SI, whose net _007368_ the slew repair split in the same
+way (buffer wire36838). The slew repair's 13 buffers thus took the worst
+slew down by 41 to 55 ps at each corner and cost hold at the scan inputs
+that they left on the driver's side of a split net; the hold repair ran before
+those nets had wires, so it could not see that. The worst drops sit where r4's did, under clkbuf_3_0_0_core_clk_regs
 (VDD, 4.29 mV) and padbuf_1924157 (VSS, 3.33 mV).
 
 On commit 4ec5fa2, which adds this record and the run's
@@ -182,8 +189,10 @@ What follows
 The ECO stage is part of the flow: FINAL_FROM is 5_3_eco, so ``make
 signoff`` from an empty ``build/`` runs it after detailed routing (36
 minutes in r5, with one fresh start after DRT-1231). Hold at FF keeps 3.7
-ps; a larger ECO hold margin would buy more, at the cost of more changed
-nets, and was not tried. The DRT-1231 stop came on a net the ECO did not
+ps. Its loss at the two split nets comes from repairing hold in the same
+session as slew, on an estimate without the new wires; a second hold round
+after the slew buffers are placed and their nets estimated, or a larger
+ECO hold margin, would address it and was not tried. The DRT-1231 stop came on a net the ECO did not
 touch and repeated on the same pin in both sessions that met it; why the
 router finds no access point there on a database that its own full route
 left clean was not found.

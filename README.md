@@ -126,8 +126,10 @@ Closed:
 
 Open:
 
-- Thin margins that the release leaves: hold at FF is +3.7 ps (the ECO
-  repairs hold to a 3 ps margin), and the setup repair at global route did
+- Thin margins that the release leaves: hold at FF is +3.7 ps. The ECO
+  repairs hold to a 3 ps margin in the same pass as slew, before the split
+  nets have wires, and two scan inputs left on the driver's side of split
+  nets lost hold after routing (run r5's record); and the setup repair at global route did
   not reach its 15 ps margin at the accumulator's aligned registers (+1.4 ps
   there in r4); after routing the worst setup is +23.5 ps at SS, on another
   path.
