@@ -159,7 +159,9 @@ simulation on the placed netlist (`make check-scan`) and `signoff run --early`
 on the placed database. A run from a clean clone of cb32f7c with an empty
 HOME passed all 11 steps in 55 minutes on 15 cores, 45 of them in the flow
 step (global placement takes most of it), while run r4 shared the machine;
-the landing CI run on commit b851788 passed in 3,303 s. CI has no stage past
+the landing CI run on commit b851788 passed in 3,303 s, and a run from a
+clean clone of 1a889a9 with an empty HOME passed all 11 steps in 56 minutes
+(flow step 2,724 s) with nothing else running. CI has no stage past
 placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
