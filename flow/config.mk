@@ -78,10 +78,16 @@ CTS_SCAN_REORDER ?= 1
 HOLD_DELAY_CELLS ?= $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(HOLD_CELL_TAG))
 HOLD_CELL_TAG := R
 HOLD_MARGIN_PS ?= 10
-# Hold at global route: the routed hold came out 14.5 ps (r2, SRAM inputs)
-# and 12.6 ps (r3, a scan input) below the global-route estimate at the
-# worst endpoint, so repair there keeps 15 ps.
-HOLD_MARGIN_GRT_PS ?= 15
+# Hold at global route. Runs r2 and r3 lost 14.5 ps (SRAM inputs) and 12.6 ps
+# (a scan input) from this estimate to the routed hold at the worst endpoint,
+# and releases up to 1.1 kept 15 ps here. In run r6, from the global-route
+# estimate to extraction at FF, scan inputs lost 0.5 ps at the median, 4.7 ps
+# at the 99th percentile and 14.9 ps at most, data inputs 1.2, 13.7 and
+# 23.9 ps (scripts/hold_loss.py). Applied to r6's endpoints, a margin of 10 ps
+# leaves the same one data input under 5 ps after routing as 15 ps did (the
+# ECO's repair on extracted parasitics takes it), and 6 ps would leave 67, so
+# the repair keeps 10 ps. SRAM inputs keep their own margin below.
+HOLD_MARGIN_GRT_PS ?= 10
 SRAM_HOLD_MARGIN_PS ?= 25
 SETUP_MARGIN_CTS_PS ?= 20
 

@@ -169,10 +169,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 # in run r5 two scan inputs stayed there (u_core.u_jacobian.entry_value[1754]
 # and [744], behind wire36837 and wire36838) and ended at +3.7 ps of hold at
 # FF, because the hold repair below reads those nets before they have wires.
-# Each scan input that a new buffer leaves on its driver's side with less
-# than the hold margin at FF moves behind that buffer, so that its path
-# gains the buffer's delay. The scan input is timed for shift only, at 5 ns.
-proc move_scan_inputs_behind_splits {block masters margin} {
+# Run r6 moved the scan inputs under the 10 ps hold margin behind the new
+# buffer and still ended at +3.7 ps (entry_value[855]/SI, nets _000692_,
+# _007276_ and _007945_): those read more than 10 ps here and lost it once
+# the split nets were routed. Every scan input that a new buffer leaves on
+# its driver's side now moves behind that buffer, whatever its slack, so
+# that its path gains the buffer's delay. The scan input is timed for shift
+# only, at 5 ns, so the move costs no setup that a report here could miss.
+proc move_scan_inputs_behind_splits {block masters} {
   set moved 0
   foreach inst [$block getInsts] {
     if {[dict exists $masters [$inst getName]] || ![is_repeater $inst]} continue
@@ -183,15 +187,14 @@ proc move_scan_inputs_behind_splits {block masters margin} {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} continue
       set pin [sta::find_pin "[[$iterm getInst] getName]/SI"]
       set slack [get_property $pin slack_min]
-      if {$slack >= $margin} continue
       $iterm connect [$output getNet]
-      puts [format "eco: %s/SI moved behind %s (%.1f ps of hold)" [[$iterm getInst] getName] [$inst getName] $slack]
+      puts [format "eco: %s/SI moved behind %s (%.1f ps of hold before)" [[$iterm getInst] getName] [$inst getName] $slack]
       incr moved
     }
   }
   puts "eco: $moved scan inputs moved behind new buffers"
 }
-move_scan_inputs_behind_splits $block $masters $::env(HOLD_MARGIN_PS)
+move_scan_inputs_behind_splits $block $masters
 
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 
