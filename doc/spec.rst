@@ -907,8 +907,8 @@ Repair margins
 --------------
 
 The repairs before routing work on estimated wires, so they keep margins that
-cover what routing and extraction take later. We derived them from run r1,
-whose repairs had none.
+cover what routing and extraction take later. They were derived from run r1,
+whose repairs had none, and the hold margin at global route again from run r6.
 
 ==========================  ==========  ==================================================
 Repair                      Margin      Derivation from run r1
@@ -929,10 +929,16 @@ Capacitance at global       20%         Extracted capacitance was 1.22 times the
 route                                   at the 90th percentile. No net came near its
                                         limit, so this margin is a guard only.
 Hold at FF after the tree   10 ps       Kept from the plan.
-Hold at FF at global route  15 ps       The worst routed hold came out 12.6 ps below the
-                                        global-route estimate at a scan input in run r3
-                                        (+9.8 to -2.8 ps) and 14.5 ps below at the SRAM
-                                        inputs in run r2, which have their own margin.
+Hold at FF at global route  10 ps       From the global-route estimate to extraction in
+                                        run r6, scan inputs lost 0.5 ps at the median,
+                                        4.7 ps at the 99th percentile and 14.9 ps at
+                                        most, data inputs 1.2, 13.7 and 23.9 ps
+                                        (``scripts/hold_loss.py``). Applied to r6's
+                                        endpoints, 10 ps leaves the same one data input
+                                        under 5 ps after routing as the earlier 15 ps
+                                        (taken from runs r2 and r3), and 6 ps leaves 67;
+                                        the ECO repairs what is left on extracted
+                                        parasitics.
 Hold at FF, SRAM inputs     25 ps       The result SRAM's inputs went from +10 ps after
                                         the global-route repair to -5.1 ps extracted in
                                         run r2, a loss of 15 ps on a typical-only model.
@@ -953,9 +959,12 @@ slew margin to cover routing, so the margins sit at global route, where the
 estimate is close.
 
 After routing, the ECO stage repairs on extracted parasitics with small
-margins of its own (3 ps of setup and hold, 20% of slew against sign-off's
-320 ps, and the full 10 ps of hold at the SRAM inputs, because the SRAM has a
-typical-only model derated 10%). It removes the wires of the changed nets
+margins of its own (3 ps of setup, 6 ps of hold against the 5 ps goal at FF,
+20% of slew against sign-off's 320 ps, and the full 10 ps of hold at the SRAM
+inputs, because the SRAM has a typical-only model derated 10%). Every scan
+input that a slew split leaves on its driver's side moves behind the new
+buffer, whatever its slack, since the hold repair reads the split nets before
+they have wires (three scan inputs of run r6 ended at +3.7 ps that way). It removes the wires of the changed nets
 only and keeps every net's global-route guides. The detailed router routes
 the changed nets first and may then move kept wires next to its markers,
 within their guides: in run r5 it moved 98 of 134,823 kept nets and left the
