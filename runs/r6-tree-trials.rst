@@ -353,11 +353,43 @@ orientation MX whose SI net (_008903_) kept its wires: the ECO did not
 change that net, and no cell that the ECO added lies within 4 um. The pin
 has one access point stored in both the routed database and the ECO's
 placed one, so the router's own pin access in the ECO session finds none
-where the full route found one; what lies over the pin was not examined.
-``flow/eco_route.sh`` started a second session that routes that net again.
+where the full route found one. ``flow/eco_route.sh`` started a second
+session that routes that net again.
 The second session routed the 39 nets and that pin's net with no violation
 left (17 after the fourth iteration, 0 after the fifth); the router routed
 133 of the 126,916 kept nets again.
+
+What lies over the DRT-1231 pin
+-------------------------------
+
+``scripts/pin_access.tcl`` on r6's routed and ECO-placed databases, and
+``scripts/def_window.py`` on both written as DEF, around the pin:
+
+* The cell is SDFHx1 (L) in orientation MX at (182.952, 141.210) um. Its SI
+  pin has three M1 shapes and one M2 shape inside the cell (183.419 to
+  183.542 um in x, 141.354 to 141.372 in y), joined by a V1 of the cell.
+  Pin access gave it one preferred access point, on M1 at
+  (183.465, 141.327) um. Both databases read the same; the 27 instances
+  within 1.5 um and one row are the same in both, none of them added by
+  the ECO.
+* The full route did not use that access point: net _008903_ comes down
+  from M4 at x 183.501 um through a VIA34 and a VIA23 onto the pin's own
+  M2 shape at (183.501, 141.363) um.
+* Other nets cross the pin on M3, the layer above its M2 shape: net17659
+  runs vertically at x 183.465 um from 141.129 to 141.903 um, straight over
+  the access point, and _109805_ at x 183.429 um, so that of the M3 tracks
+  over the pin's M2 shape (183.429, 183.465 and 183.501 um) only the net's
+  own is free. On M2, net18526 runs at y 141.255 um, 72 nm south of the
+  access point, and _017962_ ends at (183.357, 141.363) um, 62 nm west of
+  the M2 shape.
+* The ECO session stopped 40% into the first iteration, with 230 markers
+  in the design, when a worker took up the kept net _008903_. The one
+  access point lies under another net's M3 wire and between other nets'
+  M2 ends, so a worker that must reach the pin through that point, with
+  its neighbours kept, may find no legal via there; why the router, which
+  found the access point in its pin-access step, reports none in the
+  worker was not traced in its source. The second session, with the
+  net's wires removed first, routed it.
 
 The final stage
 ---------------

@@ -172,9 +172,12 @@ Open:
 - The router's DRT-1231 stop in the ECO came on a net that the ECO did not
   touch, on a database that its own full route had left clean; the stage
   works around it by routing that net again, and the cause is not known.
-  It came back in run r6 at u_core.u_jacobian.entry_value[1908]/SI, whose
-  one stored access point is in both databases; what lies over the pin was
-  not examined.
+  It came back in run r6 at u_core.u_jacobian.entry_value[1908]/SI. Its
+  one access point, on M1, lies under another net's M3 wire, two of the
+  three M3 tracks over the pin's M2 shape carry other nets, and the full
+  route reached the pin on that M2 shape instead (`scripts/pin_access.tcl`,
+  `scripts/def_window.py`; run r6's record); why the router's worker reports
+  no access point there was not traced in its source.
 - LEGS = 4 does not fit the 320-cycle schedule (about 326 to 331 cycles).
 - A write caught by a ring reset after its request point can land while its
   status byte reads refused. The interface states this, and the host resends
