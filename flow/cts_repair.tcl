@@ -19,6 +19,36 @@ estimate_parasitics -placement
 # takes (73.5 ps worst in run r1), so that its own repair starts closer.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_CTS_PS)
 repair_hold_sram_margin [ord::get_db_block] $::env(HOLD_MARGIN_PS) $::env(SRAM_HOLD_MARGIN_PS)
+
+# The setup repair leaves some of its rebuffer cells with no load: seven in
+# runs r6 and r7 (rebuffer24085 and others), whose output nets, with only the
+# driver on them, then reach the hand-off SPEF unannotated. Repeaters that
+# drive nothing are removed, until none is left.
+proc remove_unloaded_repeaters {block} {
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![is_repeater $inst]} continue
+      set output [output_iterm $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} break
+    foreach entry $found {
+      lassign $entry inst net
+      puts "cts_repair: removing [$inst getName], which drives no load"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "cts_repair: $removed repeaters without a load removed"
+}
+remove_unloaded_repeaters [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -136,6 +136,23 @@ run_check "net and instance names" {
     "[llength $clashes] instances named like a net[expr {[llength $clashes] ? ", first [lindex $clashes 0]" : ""}]"
 }
 
+# A cell output whose net has no load is dead logic, and the hand-off SPEF
+# leaves such a net unannotated (seven repair buffers in run r7).
+run_check "unloaded outputs" {
+  set dead {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend dead [$inst getName]
+      }
+    }
+  }
+  verdict "unloaded outputs" [expr {[llength $dead] == 0}] \
+    "[llength $dead] cell outputs drive a net with no load[expr {[llength $dead] ? ", first [lindex $dead 0]" : ""}]"
+}
+
 run_check utilization {
   lassign [instance_kinds $block] counts areas
 
