@@ -886,7 +886,11 @@ which gives more delay per area than BUFx2. Scan order and delay cells took
 the hold cells after the tree's repair from 7,717 to 1,864. The resizer's
 own count of hold buffers is not the number of cells it inserts: in the flow
 of release 1.1 it reported 4,283 after the tree and 44 at global route for
-7,717 and 11,990 cells.
+7,717 and 11,990 cells. With the global-route margin at 10 ps, run r7 ended
+with 1,969 hold cells from the tree to the ECO (1,864 after the tree, 99 at
+global route, 6 in the ECO), and hold at FF of +5.6 ps in both modes. The
+tree's repair then removes any repeater that its setup repair left without
+a load (seven in runs r6 and r7).
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built and the port delays then

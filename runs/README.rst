@@ -108,6 +108,20 @@ records beside this file give the cause and the fix.
      - 21,700 um2 of design area; 4,045 hold cells
      - `r6 tree and hold trials <r6-tree-trials.rst>`_
 
+   * - r7
+     - f23d3ea RTL, flow of b1c6c1d, from a clean clone in one ``make signoff``;
+       trial t7 beside it
+     - GDS and full sign-off (both modes, SS, TT, FF): SIGNOFF PASS; own
+       checks fail on the clock range and on the views (seven unloaded
+       repair buffers)
+     - +14.3 (sign-off, extracted, propagated clocks)
+     - 0
+     - +5.6 at FF, both modes
+     - none
+     - 0 router violations (route and ECO), drc and lvs pass
+     - 125,436 cells, 21,489 um2 of design area; 1,969 hold cells
+     - `r7 release 1.2 run <r7-release.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 

@@ -271,21 +271,21 @@ later, so those branches (leaves at x 156 to 176 um, y 107 to 154 um, up to
 nets' parasitics say why (``scripts/clock_wires.py``, placement and
 global-route files of t0, whose clock nets are r6's, and r6's extraction):
 
-==========================================  =============  =============
-Clock nets' capacitance against the         Global route   Extracted
+==========================================  ===============  ===============
+Clock nets' capacitance against the         Global route     Extracted
 placement estimate, median (10th to 90th)
-==========================================  =============  =============
-1,682 nets of up to 16 sinks, default rule  1.28 (1.14 to  1.03 (0.85 to
-                                            1.52)          1.16)
-14 nets of more sinks, default rule         1.19 (1.15 to  0.96 (0.82 to
-                                            1.77)          1.07)
-70 nets with the non-default rule           1.17 (1.10 to  0.77 (0.68 to
-                                            1.82)          0.85)
-All clock nets, total capacitance           7,028.1 fF     5,693.0 fF
+==========================================  ===============  ===============
+1,682 nets of up to 16 sinks, default rule  1.28 (1.14 to    1.03 (0.85 to
+                                            1.52)            1.16)
+14 nets of more sinks, default rule         1.19 (1.15 to    0.96 (0.82 to
+                                            1.77)            1.07)
+70 nets with the non-default rule           1.17 (1.10 to    0.77 (0.68 to
+                                            1.82)            0.85)
+All clock nets, total capacitance           7,028.1 fF       5,693.0 fF
                                             (5,655.6 est.)
-All clock nets, total resistance            2,414.3 kohm   1,946.4 kohm
+All clock nets, total resistance            2,414.3 kohm     1,946.4 kohm
                                             (1,282.6 est.)
-==========================================  =============  =============
+==========================================  ===============  ===============
 
 The 70 nets that carry the tree builder's non-default rule (double
 spacing: 52 of them in the gated trees, 8 in the register tree, 10 at the
@@ -437,7 +437,8 @@ Mean insertion delay at SS               375.8 ps     372.1 ps     375.8 ps
 Hold cells, tree to ECO (instances)      about        4,045        2,200
                                          12,000 (t0:
                                          11,990 to
-                                         global route)
+                                         global
+                                         route)
 Hold slack at FF (flow's report)         +3.7 ps      +3.7 ps      +5 ps
 Setup slack at SS (flow's report)        +23.5 ps     +20.6 ps     >= 0
 =======================================  ===========  ===========  ==========

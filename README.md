@@ -31,22 +31,28 @@ block is signed off at the frozen outline. The
 sustained workload shows three legs per 320-cycle step, bit-exact. Release
 1.0 was run r4's database without the ECO.
 
-**Release 1.2 is under way and not signed off.** The flow at this commit
-regroups the scan chains by clock leaf after the tree, lets hold repair use
-the kit's delay cells, writes core_clk's latency by level at the tree, global route and final
-stages, and
-moves scan inputs behind the ECO's slew splits with a 6 ps ECO hold margin
-(`runs/r6-tree-trials.rst`). Run r6 built it from an empty `build/` to the
-final database (the clone at commit cbe4cda from the ECO on; see the
-record for the commits of each stage): the flow's own
-report there reads setup +20.6 ps at SS and hold +3.7 ps at FF, with 4,045
-hold cells against about 12,000 in release 1.1's flow (the resizer had
-reported 4,328), and core_clk's midpoints range over 56.2 ps at SS with a
-mean of 372.1 ps. Hold at FF (+5 ps), the range (35 ps) and the hold cells
-(2,200) miss their targets, and the sign-off run on r6 has not been made, so
-the figures in the table below stay those of release 1.1 (run r5). CI has
-not been run on the commits of release 1.2's work; the last CI pass is the
-one stated under Running it.
+**Release 1.2 is under way and not signed off.** The flow regroups the
+scan chains by clock leaf after the tree, lets hold repair use the kit's
+delay cells, repairs hold at global route with a 10 ps margin derived from
+run r6's loss to extraction, writes core_clk's latency by level at the
+tree, global route and final stages, and moves every scan input off the
+driver's side of the ECO's slew splits. Run r7 (`runs/r7-release.rst`)
+built the flow of commit b1c6c1d in one `make signoff SIGNOFF_ARGS=--record`
+from an empty `build/` in a clean clone; its full sign-off in both modes at
+SS, TT and FF ended `SIGNOFF PASS` (27 checks; the lock, not found from the
+clone's folder, was compared on its own at commit 702c2c1 and passed), with
+setup +14.3 ps at SS, hold +5.6 ps at FF in both modes, 41.18 mW at TT
+(clock group 10.12 mW) and 1,969 hold cells (release 1.1: about 12,000).
+The mean insertion delay is 372.1 ps at SS. Two things keep it from
+release: core_clk's midpoints range over 57.2 ps at SS (target 35 ps;
+41.2 ps at FF), and `make views` fails, because seven buffers that the
+tree's setup repair left without a load reach the hand-off SPEF
+unannotated. The tree's repair now removes such buffers and
+`scripts/check_physical.sh` fails on any unloaded cell output (commit
+702c2c1), but no run has yet built that flow from an empty `build/`. The
+figures in the table below therefore stay those of release 1.1 (run r5).
+CI has not been run on the commits of release 1.2's work; the last CI pass
+is the one stated under Running it.
 
 ## RTL freeze
 
@@ -143,36 +149,34 @@ Closed:
 
 Open:
 
-- Release 1.2's targets (clock tree range and insertion delay, hold cells,
-  hold margin at FF, power): run r6 is not routed and signed off yet. At
-  global route its hold cells (4,044) are above the target of 2,200, as the
-  global-route repair doubles those of the tree's repair at its 15 ps
-  margin, and the clock tree is the tree of release 1.1: on r6's routed and
-  extracted database, before the ECO, core_clk's midpoints range over
-  54.9 ps at SS (target 35) with a mean of 371.8 ps (56.2 ps and 372.1 ps
-  on the final database). Hold at FF ended at +3.7 ps on three scan inputs
-  that the ECO's slew splits left on the driver's side: the move behind the
-  split takes only inputs under 10 ps at the time of the repair, and these
-  read more then. The late tail is the
-  jacobian's three gated branches, whose gated trees extract 9% above their
-  estimated capacitance while the register tree extracts 1% below; a fix
-  for that is not yet tried, and a heavier clock wire model made the tree
-  worse (trial t5). From global route to extraction the scan inputs lost
-  under 5 ps of hold in 99 of 100 cases, so the 15 ps hold margin at global
-  route, which adds 2,180 cells there, is due to be derived again. The resizer's own count of hold
-  buffers understates the cells about threefold: release 1.1 had 11,990 hold
-  cells at global route where the repair reported 4,327.
-- Thin margins that the release leaves: hold at FF is +3.7 ps. The ECO
-  repairs hold to a 3 ps margin in the same pass as slew, before the split
-  nets have wires, and two scan inputs left on the driver's side of split
+- Release 1.2's clock range: on run r7's final database core_clk's
+  midpoints range over 57.2 ps at SS against a target of 35 ps. The late
+  tail is the jacobian's three gated branches (up to 409.3 ps), which the
+  tree's estimate puts 3 to 5 ps early and which global routing and
+  extraction make 25 to 29 ps later against the ungated flops; the early
+  end is register-tree leaves in the south-east (from 352.1 ps). A heavier
+  clock wire model made the tree worse (trial t5), and balancing the pads on
+  the global-route estimate (trial t7) could not move the tail, as one pad
+  (24 to 30 ps) is coarser than the 8 to 16 ps to correct. A finer step,
+  such as a smaller pad or sizing in the jacobian's gated trees, is not
+  tried.
+- Release 1.2's views: the flow of commit 702c2c1, which removes the
+  seven unloaded repair buffers that failed `make views` in run r7, has not
+  been run from an empty `build/`.
+- Thin margins that release 1.1 leaves: hold at FF is +3.7 ps. The ECO
+  repaired hold to a 3 ps margin in the same pass as slew, before the split
+  nets had wires, and two scan inputs left on the driver's side of split
   nets lost hold after routing (run r5's record); and the setup repair at global route did
   not reach its 15 ps margin at the accumulator's aligned registers (+1.4 ps
   there in r4); after routing the worst setup is +23.5 ps at SS, on another
-  path.
+  path. In run r7 the flow of release 1.2 ends at +5.6 ps of hold at FF and
+  +14.3 ps of setup at SS; the global-route repair still stops at +9.4 ps on
+  one scan input, where a whole delay cell would break setup (RSZ-0064).
 - The router's DRT-1231 stop in the ECO came on a net that the ECO did not
   touch, on a database that its own full route had left clean; the stage
   works around it by routing that net again, and the cause is not known.
-  It came back in run r6 at u_core.u_jacobian.entry_value[1908]/SI. Its
+  It came back in runs r6 and r7, both times at
+  u_core.u_jacobian.entry_value[1908]/SI. Its
   one access point, on M1, lies under another net's M3 wire, two of the
   three M3 tracks over the pin's M2 shape carry other nets, and the full
   route reached the pin on that M2 shape instead (`scripts/pin_access.tcl`,
@@ -232,6 +236,8 @@ nothing heavy should run beside it.
 | `scripts/hold_breakdown.sh ODB PARASITICS SDC MARGIN REPORT` | hold cells by endpoint kind and source, hold endpoints by kind and launching leaf, cells by kind |
 | `scripts/check_clock.sh [ODB [SPEF]]` | clock range, insertion delay and hold cells against release 1.2's targets (part of `make signoff`) |
 | `scripts/clock_tree_png.py`, `scripts/clock_wires.tcl` and `.py` | flops coloured by latency; clock-net parasitics by stage |
+| `scripts/hold_loss.py EARLIER.csv LATER.csv` | hold loss per endpoint between two stages, by kind, and the endpoints that other hold margins would leave under 5 ps |
+| `scripts/pin_access.tcl`, `scripts/def_window.py` | a pin's shapes, access points and neighbours; the wires and vias of every net around a point of a DEF |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 tools/gen_schedule.py` | regenerates `rtl/tse_schedule_pkg.sv` |
 
