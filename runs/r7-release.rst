@@ -176,7 +176,12 @@ removes repeaters without a load (commit 702c2c1; on r7's ``4_cts.odb`` it
 removes exactly these seven), and ``scripts/check_physical.sh`` now fails on
 any cell output that drives no load: on r7's final database it reads ``FAIL
 unloaded outputs: 7 cell outputs drive a net with no load``. The change
-reruns the flow from the tree's repair, which this record does not cover.
+reruns the flow from the tree's repair. Check x8 ran that stage alone at
+commit 702c2c1 on a copy of r7's databases up to the tree (make took the
+earlier stages' stamps as matching): it removed the seven buffers, left no
+unloaded repeater, and read the same setup (+19.1 ps), hold (+10.0 ps),
+1,864 hold cells and the same latency report after the tree's repair as
+r7. The later stages were not run on it.
 
 The sign-off run
 ----------------
