@@ -51,8 +51,9 @@ unannotated. The tree's repair now removes such buffers and
 `scripts/check_physical.sh` fails on any unloaded cell output (commit
 702c2c1), but no run has yet built that flow from an empty `build/`. The
 figures in the table below therefore stay those of release 1.1 (run r5).
-CI has not been run on the commits of release 1.2's work; the last CI pass
-is the one stated under Running it.
+The landing CI run on commit eda897b, which holds run r6's records and
+the flow of release 1.2 before run r7, passed in 3,530 s; CI has not run
+on the commits after it (see Running it).
 
 ## RTL freeze
 
@@ -207,7 +208,11 @@ HOME passed all 11 steps in 55 minutes on 15 cores, 45 of them in the flow
 step (global placement takes most of it), while run r4 shared the machine;
 the landing CI run on commit b851788 passed in 3,303 s, and a run from a
 clean clone of 1a889a9 with an empty HOME passed all 11 steps in 56 minutes
-(flow step 2,724 s) with nothing else running. CI has no stage past
+(flow step 2,724 s) with nothing else running. The landing CI run on
+commit eda897b passed in 3,530 s; the commits after it change flow files of
+the tree's repair and the ECO, which CI does not run, the hold-margin
+setting in `flow/config.mk`, which only global routing reads, and scripts
+and documents. CI has no stage past
 placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
