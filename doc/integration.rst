@@ -304,12 +304,10 @@ Status  Meaning
 0x02    Refused by the addressed engine. The host sends it again.
 ======  ===============================================================
 
-A packet is refused while either domain of the engine is in reset, for a bad
-command or a refused register access, and when the crossing into core_clk is
-busy or answers too late. Writes are idempotent and no read clears anything,
-so resending a refused packet is always safe. Packets are separated by at
-least one idle byte. The rules are in *tse_engine Interface*, section
-*Configuration ring*.
+Writes are idempotent and no read clears anything, so resending a refused
+packet is always safe. When a packet is refused, what a refused packet may
+have done, and the spacing between packets are given in *tse_engine
+Interface*, section *Configuration ring*.
 
 
 Trace bus

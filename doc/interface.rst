@@ -124,7 +124,8 @@ Flow control
 ------------
 
 evt_in_ready is low while the core domain is in reset, while 14 committed
-groups wait in the buffer, and while the read-out uses the SRAM (from cycle 1
+groups wait in the buffer (it falls two cycles after the end-of-step word that
+commits the 14th group, so two more words can transfer), and while the read-out uses the SRAM (from cycle 1
 of a step until the read-out ends, at most 40 cycles later).
 
 
@@ -176,8 +177,9 @@ Reservation and drops
 ---------------------
 
 At step start the result buffer reserves room for the step's 4 × LEGS + 1
-words. The free room is 256 words less the words waiting and the words
-reserved for earlier steps. If it is too small, all of that step's results are
+words. The free room is 256 words less the words waiting (every word not yet
+transferred on res_out, the output register's included, when cycle 0 begins)
+and the words reserved for earlier steps. If it is too small, all of that step's results are
 dropped, OVERRUN is set and DROPPED advances (16 bits, wrapping). The fabric
 sees whole steps only, in the order written. For example, at LEGS = 3 with
 res_out_ready held low from reset, steps 0 to 18 are kept (247 words) and
@@ -222,8 +224,9 @@ Framing
 
 A packet is a run of bytes with valid high, and packets are separated by at
 least one idle byte (valid low). The header is the first valid byte after an
-idle byte. A packet that ends before its status byte is dropped without
-action. The forwarding stage is one register stage from ring_in to ring_out,
+idle byte. A packet that ends before its request point (byte 3 of a read,
+byte 11 of a write) is dropped without action. One that ends later is handled
+as a whole packet but returns no status byte. The forwarding stage is one register stage from ring_in to ring_out,
 for data and valid. It is never reset and finds its place again at the first
 idle byte.
 
@@ -254,6 +257,11 @@ The status byte is refused (0x02) when:
 - the register access is refused (see `Refusals`_);
 - the handshake is still busy with an earlier access when the request is due;
 - the answer does not reach the decoder in time (see `Crossing timing`_).
+
+A core reset that begins fewer than 3 core_clk plus 3 ring_clk cycles, or a
+ring reset that begins fewer than 3 ring_clk cycles, before the edge that takes
+the status byte can be missed. The status then reads done for an access carried
+out before the reset, and a core reset clears its effect.
 
 A packet refused for its command or its register access has no effect, and
 neither does one refused for a busy handshake. A packet refused for a reset or
@@ -297,7 +305,9 @@ a write packet and by byte 8 of a read packet.
 Minimum packet spacing
 ----------------------
 
-One idle byte between packets is enough to avoid refusals for spacing. The
+One idle byte between packets is enough to avoid refusals for spacing. After
+a packet that ends past its request point, the next packet can be refused as
+busy if it follows after a single idle byte; two idle bytes avoid this. The
 next packet's request comes at its byte 3 at the earliest, which is edge 20
 after a write, well after the handshake is idle. Table writes arrive at most
 once per 170 ns (17 bytes), and at most 260 core_clk cycles (325 ns) pass
@@ -344,7 +354,8 @@ Shadow and commit
 Writes to shadow registers go to the shadow set, and reads return the shadow
 value. A COMMIT write asks for the whole shadow set to be copied into the
 working set at the next step start. When RUN is 0 and no step is running, the
-copy happens at once. The copy happens on the edge that ends a step's cycle 0,
+copy happens at once. A commit still pending when the last step ends is copied
+then. The copy happens on the edge that ends a step's cycle 0,
 so a step never mixes old and new values. From the COMMIT write until the
 copy, shadow writes are refused, so the set that is copied is the one the host
 had written when it sent COMMIT. A COMMIT while a commit is pending is done and

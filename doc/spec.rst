@@ -214,8 +214,8 @@ Operation               Rule
 ======================  ========================================================================
 FMA                     :math:`ab + c` is computed exactly and rounded once to 24 significant bits,
                         to nearest even, with unbounded exponent. A rounded magnitude of
-                        :math:`2^{128}` or more gives ±0x7F7FFFFF and sets SAT. A magnitude below
-                        :math:`2^{-126}` gives a zero with the sign of the exact value. An exact
+                        :math:`2^{128}` or more gives ±0x7F7FFFFF and sets SAT. A rounded magnitude
+                        below :math:`2^{-126}` gives a zero with the sign of the exact value. An exact
                         zero sum is +0, unless :math:`ab` and :math:`c` are both negative zeros,
                         which gives −0. A multiply is an FMA with :math:`c = +0`.
 Reciprocal              :math:`1/a` rounded to nearest even, with the same overflow and flush
@@ -396,7 +396,8 @@ passes per iteration), so the FMA stays at 3 stages. A fourth stage would give
 
 The limit is held by an assertion in the RTL and by the project's own latency
 script, which probes the evaluator's node-voltage reads and the register
-file's writes in simulation at LEGS = 3 and 4 and fails above 23.
+file's writes in simulation at LEGS = 3 and 2 and fails above 23. LEGS = 4
+does not elaborate.
 
 The solve of one leg-iteration has a critical chain of about 52 cycles: four
 reciprocals, three elimination updates and the back substitution.
@@ -463,7 +464,8 @@ programs start at these cycles:
 
 The table-update window runs from cycle 201 to 281, and the status word is
 formed at cycle 282 and written at 283, so a step's work ends 37 cycles before
-the next step starts. LEGS = 2 ends at cycle 254. LEGS = 4 needs about 326 to
+the next step starts. At LEGS = 2 the window runs from cycle 173 to 253, and
+the status word is formed at cycle 254 and written at 255. LEGS = 4 needs about 326 to
 331 cycles with these program spacings, so no schedule fits and the RTL
 refuses to elaborate at LEGS = 4. A shorter iteration spacing (about 26
 cycles) would be needed.
@@ -1133,7 +1135,7 @@ Static IR drop                 3% per rail           Sign-off IR analysis.
 =============================  ====================  ===================================================
 
 The bench prints the two workload figures as ``FIGURE step_cycles N`` and
-``FIGURE legs_per_step N``. No figure has been measured yet.
+``FIGURE legs_per_step N``.
 
 
 Risks
