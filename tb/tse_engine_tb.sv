@@ -196,9 +196,12 @@ module tse_engine_tb;
   longint core_cycle;
   longint ring_cycle;
   int core_reset_low;
+  real core_rise_time;
+  real ring_rise_time;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+    core_rise_time = $realtime;
     core_reset_low = core_rst_n ? 0 : core_reset_low + 1;
   end
 
@@ -463,6 +466,7 @@ module tse_engine_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    ring_rise_time = $realtime;
     if (ring_in_valid === 1'b1) begin
       ring_seen_position = ring_seen_valid ? ring_seen_position + 1 : 0;
       if (ring_seen_position == 0)
@@ -1727,59 +1731,286 @@ module tse_engine_tb;
     expect_true(trace_checks > 2000, "too few trace cycles checked");
   endtask
 
-  // resets placed in each ring_clk cycle of a register transfer
-  task automatic transfer_trial(input int kind, input int position);
+  // Resets placed in each core_clk cycle of a crossing transfer. A trial sends one packet for this
+  // engine, moves one edge of a minimum-length reset to a quarter core period after a core edge at
+  // the given offset from the request edge, and reads INV_H back once the reset is over.
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int ALLOW_REFUSED = 1;
+  localparam int ALLOW_DONE = 2;
+  localparam int WRITE_REQUEST_BYTE = 11;
+  localparam int WRITE_ANSWER_BYTE = 15;
+  localparam int READ_REQUEST_BYTE = 3;
+  localparam int READ_ANSWER_BYTE = 8;
+  localparam int STATUS_BYTE = 15;
+  localparam real EDGE_GUARD = 0.05;
+  localparam string STATUS_RULES = "tse_engine Interface, Status byte and read data";
+  localparam string PORT_RULES = "tse_engine Interface, Reset behaviour at the ports";
+  localparam string MEETING_RULES = "tse_engine Interface, Requests that meet";
+  localparam string RESET_RULES = "tse_engine Specification, Resets";
+
+  logic [31:0] sweep_inv_h;
+  int sweep_trials [0:2][0:1][0:1];
+  int sweep_refused [0:2][0:1][0:1];
+  int sweep_done [0:2][0:1][0:1];
+  int sweep_either [0:2][0:1][0:1];
+  int sweep_landed [0:2][0:1][0:1];
+
+  function automatic string reset_name(int kind);
+    return kind == RESET_CORE ? "core reset" : kind == RESET_RING ? "ring reset" : "both resets";
+  endfunction
+
+  function automatic string allowed_name(int allowed);
+    return allowed == ALLOW_REFUSED ? "refused" : allowed == ALLOW_DONE ? "done" : "refused or done";
+  endfunction
+
+  function automatic real core_rise_before(real time_ns);
+    return core_rise_time + core_period * $floor((time_ns - core_rise_time) / core_period);
+  endfunction
+
+  function automatic real ring_fall_after(real time_ns);
+    real first;
+    first = ring_rise_time + RING_PERIOD / 2.0;
+    return first + RING_PERIOD * ($floor((time_ns - first) / RING_PERIOD) + 1.0);
+  endfunction
+
+  function automatic real reset_length(int kind);
+    real core_ns;
+    real ring_ns;
+    core_ns = CORE_RESET_CYCLES * core_period;
+    ring_ns = RING_RESET_CYCLES * RING_PERIOD;
+    return kind == RESET_RING || ring_ns > core_ns ? ring_ns : core_ns;
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // The header is driven on a falling ring edge no earlier than the reset can begin, and the reset
+  // edge keeps clear of the ring edges as well as the core edges.
+  function automatic void plan_trial(input int kind, input bit rising, input bit write, input int offset,
+                                     input real earliest, output real header, output real reset_edge,
+                                     output real reset_start, output real reset_end);
+    real request_edge;
+    header = ring_fall_after(earliest + RING_PERIOD / 4.0) - RING_PERIOD;
+    do begin
+      header += RING_PERIOD;
+      request_edge = header + RING_PERIOD / 2.0 +
+                     (write ? WRITE_REQUEST_BYTE : READ_REQUEST_BYTE) * RING_PERIOD;
+      reset_edge = core_rise_before(request_edge) + core_period / 4.0 + offset * core_period;
+      if (edge_distance(reset_edge - ring_rise_time, RING_PERIOD / 2.0) < EDGE_GUARD)
+        reset_edge += 2.0 * EDGE_GUARD;
+      reset_start = rising ? reset_edge - reset_length(kind) : reset_edge;
+      reset_end = rising ? reset_edge : reset_edge + reset_length(kind);
+    end while (reset_start < earliest);
+  endfunction
+
+  // status bytes allowed for a packet whose header is taken at header_edge
+  function automatic int allowed_status(input int kind, input real header_edge, input real reset_start,
+                                        input real reset_end, output string rule);
+    real status_edge;
+    real miss_limit;
+    status_edge = header_edge + STATUS_BYTE * RING_PERIOD;
+
+    // With both resets the status reads done only if both are missed, so the ring reset's shorter
+    // window applies.
+    miss_limit = 3.0 * RING_PERIOD + (kind == RESET_CORE ? 3.0 * core_period : 0.0);
+    if (reset_start > status_edge) begin
+      rule = {"the reset begins after the edge that takes the status byte (", STATUS_RULES, ")"};
+      return ALLOW_DONE;
+    end
+    if (reset_end <= header_edge - 4.0 * RING_PERIOD) begin
+      rule = {"the header arrives 4 or more ring_clk cycles after the reset (", PORT_RULES, ")"};
+      return ALLOW_DONE;
+    end
+    if (reset_end < header_edge) begin
+      rule = {"the header arrives fewer than 4 ring_clk cycles after the reset (", PORT_RULES, ")"};
+      return ALLOW_REFUSED | ALLOW_DONE;
+    end
+    if (status_edge - reset_start < miss_limit) begin
+      rule = $sformatf("a %s beginning %0.3f ns before the status edge, under %s, can be missed (%s)",
+                       kind == RESET_CORE ? "core reset" : "ring reset", status_edge - reset_start,
+                       kind == RESET_CORE ? "3 core_clk plus 3 ring_clk cycles" : "3 ring_clk cycles",
+                       STATUS_RULES);
+      return ALLOW_REFUSED | ALLOW_DONE;
+    end
+    rule = $sformatf("in reset while the packet passed, from %0.3f ns before the status edge (%s)",
+                     status_edge - reset_start, STATUS_RULES);
+    return ALLOW_REFUSED;
+  endfunction
+
+  task automatic crossing_trial(input int kind, input bit rising, input bit write, input int offset);
     logic [127:0] returned;
     int length;
+    logic [63:0] data;
     logic [31:0] value;
+    logic [31:0] old_value;
     logic [31:0] readback;
-    longint core_start;
-    int start;
+    logic [7:0] status;
+    real header;
+    real header_edge;
+    real request_edge;
+    real reset_edge;
+    real reset_start;
+    real reset_end;
+    int allowed;
+    bit may_land;
+    bit value_ok;
     string what;
+    string status_rule;
+    string value_rule;
+    longint core_start;
+    longint ring_start;
 
-    value = $urandom | 32'h1;
-    start = kind == 0 ? position - RING_RESET_CYCLES : position;
-    what = kind == 0 ? "core reset ending" : kind == 1 ? "core reset starting" : "both resets starting";
+    plan_trial(kind, rising, write, offset, $realtime, header, reset_edge, reset_start, reset_end);
+    allowed = allowed_status(kind, header + RING_PERIOD / 2.0, reset_start, reset_end, status_rule);
+
+    // A read that can come back done needs a value other than the reset value to check its data.
+    if (!write && (allowed & ALLOW_DONE) != 0 && sweep_inv_h == 32'h0) begin
+      sweep_inv_h = $urandom | 32'h1;
+      ring_write(REG_INV_H, {$urandom, sweep_inv_h}, DONE, "INV_H before a read trial");
+      plan_trial(kind, rising, write, offset, $realtime, header, reset_edge, reset_start, reset_end);
+      allowed = allowed_status(kind, header + RING_PERIOD / 2.0, reset_start, reset_end, status_rule);
+    end
+
+    header_edge = header + RING_PERIOD / 2.0;
+    request_edge = header_edge + (write ? WRITE_REQUEST_BYTE : READ_REQUEST_BYTE) * RING_PERIOD;
+    what = $sformatf("%s %s in core_clk cycle %0d from the request edge of a %s (%0.3f ns after it)",
+                     reset_name(kind), rising ? "rising" : "falling", offset, write ? "write" : "read",
+                     reset_edge - request_edge);
+    old_value = sweep_inv_h;
+    do
+      value = $urandom;
+    while (value == old_value || value == 32'h0);
+    data = write ? {$urandom, value} : {$urandom, $urandom};
+
     fork
-      ring_transfer(8'h01, WRITE, REG_INV_H, {$urandom, value}, 8'h00, 16, returned, length);
       begin
-        repeat (start + 1)
-          @(negedge ring_clk);
-        core_rst_n = 1'b0;
-        core_reset_begin();
-        if (kind == 2)
+        wait_until(header - RING_PERIOD / 4.0);
+        ring_transfer(8'h01, write ? WRITE : READ, REG_INV_H, data, 8'h00, 16, returned, length);
+      end
+      begin
+        wait_until(reset_start);
+        if (kind != RESET_RING) begin
+          core_rst_n = 1'b0;
+          core_reset_begin();
+        end
+        if (kind != RESET_CORE)
           ring_rst_n = 1'b0;
         core_start = core_cycle;
-        repeat (RING_RESET_CYCLES)
-          @(negedge ring_clk);
+        ring_start = ring_cycle;
+        wait_until(reset_end);
         checks++;
-        if (core_cycle - core_start < CORE_RESET_CYCLES)
-          fail($sformatf("bench: core reset held for %0d cycles only", core_cycle - core_start));
+        if ((kind != RESET_RING && core_cycle - core_start < CORE_RESET_CYCLES) ||
+            ring_cycle - ring_start < RING_RESET_CYCLES)
+          fail($sformatf("bench: %s held for %0d core_clk and %0d ring_clk cycles only", reset_name(kind),
+                         core_cycle - core_start, ring_cycle - ring_start));
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
-        core_reset_end();
+        if (kind != RESET_RING)
+          core_reset_end();
       end
     join
-    ring_cycles(4);
-    ring_read(REG_INV_H, DONE, readback, $sformatf("read after %s at byte %0d", what, position));
-    if (verbose)
-      $display("%s at byte %0d: status %02h, INV_H %s", what, position, returned[7:0],
-               readback == value ? "written" : readback == 32'h0 ? "zero" : "other");
+
+    // read-back, its header 4 ring_clk cycles after the reset at the earliest
+    wait_until(ring_fall_after(reset_end + 3.5 * RING_PERIOD) - RING_PERIOD / 4.0);
+    ring_read(REG_INV_H, DONE, readback, {what, ": read-back"});
+    status = returned[7:0];
+
+    // packet and status byte
     checks++;
     if (length != 16 || returned[127:120] != 8'h00)
-      fail($sformatf("%s at byte %0d: packet left with %0d bytes, hop %02h", what, position, length,
-                     returned[127:120]));
-    else if (kind == 0) begin
-      // The core was in reset from byte position - 8, before the request, so nothing may land.
-      expect_true(returned[7:0] == REFUSED, $sformatf("%s at byte %0d: write not refused", what, position));
-      expect_true(readback == 32'h0, $sformatf("%s at byte %0d: refused write landed", what, position));
-    end else begin
-      if (position <= 11)
-        expect_true(returned[7:0] == REFUSED, $sformatf("%s at byte %0d: write not refused", what, position));
-      expect_true(readback == 32'h0, $sformatf("%s at byte %0d: INV_H %08h after the reset", what, position,
-                                               readback));
+      fail($sformatf("%s: packet left with %0d bytes, hop %02h", what, length, returned[127:120]));
+    checks++;
+    if (!(status == REFUSED && (allowed & ALLOW_REFUSED) != 0) &&
+        !(status == DONE && (allowed & ALLOW_DONE) != 0))
+      fail($sformatf("%s: status %02h, INV_H reads %08h; expected %s, as %s", what, status, readback,
+                     allowed_name(allowed), status_rule));
+    if (write) begin
+      checks++;
+      if (returned[95:32] !== data)
+        fail($sformatf("%s: data bytes of the write changed to %016h", what, returned[95:32]));
+    end else if (status == DONE) begin
+      checks++;
+      if (returned[95:32] !== {32'h0, old_value})
+        fail($sformatf("%s: read done with data bytes %016h, expected 00000000%08h (%s)", what,
+                       returned[95:32], old_value, STATUS_RULES));
     end
+
+    // register read back
+    may_land = reset_start + 3.0 * RING_PERIOD >= request_edge || reset_end < header_edge;
+    if (kind != RESET_RING) begin
+      value_ok = readback == 32'h0;
+      value_rule = {"00000000, as a core reset clears the shadow configuration (", RESET_RULES, ")"};
+    end else if (!write) begin
+      value_ok = readback == old_value;
+      value_rule = $sformatf("%08h, as a read changes nothing and a ring reset keeps the configuration (%s)",
+                             old_value, RESET_RULES);
+    end else if (status == DONE) begin
+      value_ok = readback == value;
+      value_rule = $sformatf("%08h, as done means the write was carried out (%s)", value, MEETING_RULES);
+    end else if (may_land) begin
+      value_ok = readback == old_value || readback == value;
+      value_rule = $sformatf("%08h or %08h, as a ring reset after the request can cut off the answer to %s (%s)",
+                             old_value, value, "a write already carried out", MEETING_RULES);
+    end else begin
+      value_ok = readback == old_value;
+      value_rule = $sformatf("%08h, as the ring domain was in reset by the request edge and a refused write %s (%s)",
+                             old_value, "then has no effect", STATUS_RULES);
+    end
+    checks++;
+    if (!value_ok)
+      fail($sformatf("%s: status %02h, INV_H reads %08h; expected %s", what, status, readback, value_rule));
+
+    if (verbose)
+      $display("%s: allowed %s, status %02h, INV_H %08h (was %08h)", what, allowed_name(allowed), status,
+               readback, old_value);
+    sweep_trials[kind][rising][write]++;
+    if (status == DONE)
+      sweep_done[kind][rising][write]++;
+    else
+      sweep_refused[kind][rising][write]++;
+    if (allowed == (ALLOW_REFUSED | ALLOW_DONE))
+      sweep_either[kind][rising][write]++;
+    if (write && status != DONE && kind == RESET_RING && readback == value)
+      sweep_landed[kind][rising][write]++;
+    sweep_inv_h = readback;
   endtask
+
+  // Every core_clk cycle from the request edge to the edge by which the answer must reach the
+  // decoder (tse_engine Interface, section Crossing timing), for the reset's falling and rising edge.
+  // Falling edges outside that window, one per ring_clk cycle, add a reset well before the request
+  // and resets from four ring_clk cycles before the status edge to one after it, where a read can
+  // come back done.
+  task automatic crossing_sweep(input int kind, input bit write);
+    int ratio;
+    int window;
+    ratio = $rtoi(RING_PERIOD / core_period + 0.5);
+    window = $rtoi((write ? WRITE_ANSWER_BYTE - WRITE_REQUEST_BYTE : READ_ANSWER_BYTE - READ_REQUEST_BYTE) *
+                   RING_PERIOD / core_period + 0.001);
+    for (int rising = 0; rising <= 1; rising++)
+      for (int offset = 0; offset <= window; offset++)
+        crossing_trial(kind, rising[0], write, offset);
+    if (write) begin
+      crossing_trial(kind, 1'b0, write, -4 * ratio);
+      crossing_trial(kind, 1'b0, write, (STATUS_BYTE + 1 - WRITE_REQUEST_BYTE) * ratio);
+    end else
+      for (int position = STATUS_BYTE - 4; position <= STATUS_BYTE + 1; position++)
+        crossing_trial(kind, 1'b0, write, (position - READ_REQUEST_BYTE) * ratio);
+  endtask
+
+  function automatic void sweep_summary();
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+      for (int rising = 0; rising <= 1; rising++)
+        for (int write = 1; write >= 0; write--)
+          $display("crossing sweep, %s %s, %s: %0d trials, %0d refused, %0d done, either allowed in %0d, %s %0d",
+                   reset_name(kind), rising != 0 ? "rising" : "falling", write != 0 ? "write" : "read",
+                   sweep_trials[kind][rising][write], sweep_refused[kind][rising][write],
+                   sweep_done[kind][rising][write], sweep_either[kind][rising][write], "refused and landed",
+                   sweep_landed[kind][rising][write]);
+  endfunction
 
   task automatic test_resets();
     int wait_cycles;
@@ -1789,7 +2020,7 @@ module tse_engine_tb;
     longint core_start;
     longint ring_start;
 
-    watchdog_ns = 150000.0;
+    watchdog_ns = 400000.0;
     trace_on = 1'b1;
 
     // random start, then both resets together at their minimum length
@@ -1847,13 +2078,13 @@ module tse_engine_tb;
     expect_true(status_by_step[1][FLAG_UNDERRUN] == 1'b1, "step 1 without a group did not underrun");
     core_cycles(2 * STEP_CYCLES);
 
-    // sweeps over the transfer cycles
-    for (int position = 8; position <= 18; position++)
-      transfer_trial(0, position);
-    for (int position = 6; position <= 17; position++)
-      transfer_trial(1, position);
-    for (int position = 6; position <= 17; position++)
-      transfer_trial(2, position);
+    // each reset in every core_clk cycle of a write's and a read's crossing
+    ring_read(REG_INV_H, DONE, sweep_inv_h, "INV_H before the crossing sweeps");
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      crossing_sweep(kind, 1'b1);
+      crossing_sweep(kind, 1'b0);
+    end
+    sweep_summary();
 
     // ring reset alone at its minimum length, packet in the first cycle after
     ring_write(REG_INV_H, {$urandom, 32'h1234_5678}, DONE, "INV_H before ring reset");
@@ -1982,6 +2213,18 @@ module tse_engine_tb;
     checks = 0;
     core_cycle = 0;
     ring_cycle = 0;
+    core_rise_time = core_period / 2.0;
+    ring_rise_time = ring_phase + RING_PERIOD / 2.0;
+    sweep_inv_h = 32'h0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int rising = 0; rising < 2; rising++)
+        for (int write = 0; write < 2; write++) begin
+          sweep_trials[kind][rising][write] = 0;
+          sweep_refused[kind][rising][write] = 0;
+          sweep_done[kind][rising][write] = 0;
+          sweep_either[kind][rising][write] = 0;
+          sweep_landed[kind][rising][write] = 0;
+        end
     core_reset_low = 0;
     epoch = 0;
     event_hold = 1'b0;
