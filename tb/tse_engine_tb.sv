@@ -1981,9 +1981,9 @@ module tse_engine_tb;
 
   // Every core_clk cycle from the request edge to the edge by which the answer must reach the
   // decoder (tse_engine Interface, section Crossing timing), for the reset's falling and rising edge.
-  // Falling edges outside that window, one per ring_clk cycle, add a reset well before the request
-  // and resets from four ring_clk cycles before the status edge to one after it, where a read can
-  // come back done.
+  // Outside that window the edges step by whole ring_clk cycles: for a write, falling edges from byte
+  // 6 to 17 and rising edges from byte 8 to 18, and for a read, falling edges from four ring_clk
+  // cycles before the status edge to one after it, where a read can come back done.
   task automatic crossing_sweep(input int kind, input bit write);
     int ratio;
     int window;
@@ -1994,8 +1994,12 @@ module tse_engine_tb;
       for (int offset = 0; offset <= window; offset++)
         crossing_trial(kind, rising[0], write, offset);
     if (write) begin
-      crossing_trial(kind, 1'b0, write, -4 * ratio);
-      crossing_trial(kind, 1'b0, write, (STATUS_BYTE + 1 - WRITE_REQUEST_BYTE) * ratio);
+      for (int position = 6; position <= 17; position++)
+        if (position < WRITE_REQUEST_BYTE || position > WRITE_ANSWER_BYTE)
+          crossing_trial(kind, 1'b0, write, (position - WRITE_REQUEST_BYTE) * ratio);
+      for (int position = 8; position <= 18; position++)
+        if (position < WRITE_REQUEST_BYTE || position > WRITE_ANSWER_BYTE)
+          crossing_trial(kind, 1'b1, write, (position - WRITE_REQUEST_BYTE) * ratio);
     end else
       for (int position = STATUS_BYTE - 4; position <= STATUS_BYTE + 1; position++)
         crossing_trial(kind, 1'b0, write, (position - READ_REQUEST_BYTE) * ratio);
