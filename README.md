@@ -115,6 +115,13 @@ Closed:
   generated vectors, the full-size RTL at LEGS = 3 (frozen), the
   self-checking testbench with coverage and mutants in CI (every mutant of
   the draw caught, or proved equivalent), and the constraints by mode.
+- The resets run of the testbench places the falling and the rising edge of
+  each reset, alone and both together at their minimum lengths, in every
+  core_clk cycle of a register write's crossing (ring edges 11 to 15) and a
+  read's (3 to 8), and steps whole ring_clk cycles around them: 501 trials,
+  each judged on its status byte, a done read's data and INV_H read back, by
+  the interface's rules. Every trial passes on the RTL at seeds 1 to 3
+  (2.6 s a run); the run is in sign-off's bench and gate-level lists.
 - The flow from synthesis to GDS, driven by make with a checkpoint per
   stage: clock trees with delay pads ahead of early clock gates, repair at
   both corners with margins derived from runs r1 to r3 (specification,
@@ -183,6 +190,17 @@ Open:
   route reached the pin on that M2 shape instead (`scripts/pin_access.tcl`,
   `scripts/def_window.py`; run r6's record); why the router's worker reports
   no access point there was not traced in its source.
+- The resets run's weaknesses. Where the interface lets a reset near the
+  status edge be missed (from 6 core_clk cycles after a write's request
+  edge), a trial accepts either status and checks only that the outcome
+  fits it, so a shift of the cycle at which the engine turns from refused to
+  done would pass. A write caught by a core reset reads back 0 either way,
+  so "done means carried out" is seen only on reads there. Two outcomes are
+  taken from the documents' figures rather than stated in them: a reset that
+  begins after the status edge leaves the status done, and a write whose
+  ring reset begins 3 or more ring_clk cycles before its request edge does
+  not land. With seed 1 every trial's reset edge has the same phase against
+  the ring edges; the gate-level runs reseed, which moves it.
 - LEGS = 4 does not fit the 320-cycle schedule (about 326 to 331 cycles).
 - A write caught by a ring reset after its request point can land while its
   status byte reads refused. The interface states this, and the host resends
