@@ -122,6 +122,20 @@ records beside this file give the cause and the fix.
      - 125,436 cells, 21,489 um2 of design area; 1,969 hold cells
      - `r7 release 1.2 run <r7-release.rst>`_
 
+   * - r8
+     - f23d3ea RTL, flow of b7aefdb (same flow files as 800d5ab, which gave
+       the testbench of its sign-off), from a clean clone in one ``make
+       signoff``; trial t8 beside it
+     - GDS and full sign-off (both modes, SS, TT, FF): SIGNOFF PASS; own
+       checks and views pass except the clock range (55.5 ps at SS)
+     - +18.1 (sign-off, extracted, propagated clocks)
+     - 0
+     - +6.3 at FF, both modes
+     - none
+     - 0 router violations (route and ECO), drc and lvs pass
+     - 125,419 cells, 21,487 um2 of design area; 1,969 hold cells
+     - `r8 release 1.2 run <r8-release.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 

@@ -34,26 +34,24 @@ sustained workload shows three legs per 320-cycle step, bit-exact. Release
 **Release 1.2 is under way and not signed off.** The flow regroups the
 scan chains by clock leaf after the tree, lets hold repair use the kit's
 delay cells, repairs hold at global route with a 10 ps margin derived from
-run r6's loss to extraction, writes core_clk's latency by level at the
-tree, global route and final stages, and moves every scan input off the
-driver's side of the ECO's slew splits. Run r7 (`runs/r7-release.rst`)
-built the flow of commit b1c6c1d in one `make signoff SIGNOFF_ARGS=--record`
-from an empty `build/` in a clean clone; its full sign-off in both modes at
-SS, TT and FF ended `SIGNOFF PASS` (27 checks; the lock, not found from the
-clone's folder, was compared on its own at commit 702c2c1 and passed), with
-setup +14.3 ps at SS, hold +5.6 ps at FF in both modes, 41.18 mW at TT
-(clock group 10.12 mW) and 1,969 hold cells (release 1.1: about 12,000).
-The mean insertion delay is 372.1 ps at SS. Two things keep it from
-release: core_clk's midpoints range over 57.2 ps at SS (target 35 ps;
-41.2 ps at FF), and `make views` fails, because seven buffers that the
-tree's setup repair left without a load reach the hand-off SPEF
-unannotated. The tree's repair now removes such buffers and
-`scripts/check_physical.sh` fails on any unloaded cell output (commit
-702c2c1), but no run has yet built that flow from an empty `build/`. The
-figures in the table below therefore stay those of release 1.1 (run r5).
-The landing CI run on commit eda897b, which holds run r6's records and
-the flow of release 1.2 before run r7, passed in 3,530 s; CI has not run
-on the commits after it (see Running it).
+run r6's loss to extraction, removes repair buffers that drive no load,
+writes core_clk's latency by level at the tree, global route and final
+stages, and moves every scan input off the driver's side of the ECO's slew
+splits. Run r8 (`runs/r8-release.rst`) built that flow (commit b7aefdb;
+the clone was brought to 800d5ab, which changes no flow input, before its
+checks) in one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`
+in a clean clone. Its full sign-off in both modes at SS, TT and FF ended
+`SIGNOFF PASS` (27 checks; the lock, not found from the clone's folder,
+passed on its own at commit 8001635), with setup +18.1 ps at SS, hold
++6.3 ps at FF in both modes, 41.18 mW at TT (clock group 10.12 mW) and
+1,969 hold cells (release 1.1: about 12,000). The mean insertion delay is
+372.1 ps at SS, and `make views` and every own check but one pass. One
+target keeps release 1.2 from release: core_clk's midpoints range over
+55.5 ps at SS (target 35 ps; 39.6 ps at FF). The figures in the table
+below therefore stay those of release 1.1 (run r5). The landing CI run on
+commit eda897b passed in 3,530 s, and the last landing's CI (on b7aefdb)
+passed in 2,973 s; the commits after it change the testbench's resets run
+and documents (see Running it).
 
 ## RTL freeze
 
@@ -157,34 +155,34 @@ Closed:
 
 Open:
 
-- Release 1.2's clock range: on run r7's final database core_clk's
-  midpoints range over 57.2 ps at SS against a target of 35 ps. The late
-  tail is the jacobian's three gated branches (up to 409.3 ps), which the
-  tree's estimate puts 3 to 5 ps early and which global routing and
-  extraction make 25 to 29 ps later against the ungated flops; the early
-  end is register-tree leaves in the south-east (from 352.1 ps). A heavier
-  clock wire model made the tree worse (trial t5), and balancing the pads on
-  the global-route estimate (trial t7) could not move the tail, as one pad
-  (24 to 30 ps) is coarser than the 8 to 16 ps to correct. A finer step,
-  such as a smaller pad or sizing in the jacobian's gated trees, is not
-  tried.
-- Release 1.2's views: the flow of commit 702c2c1, which removes the
-  seven unloaded repair buffers that failed `make views` in run r7, has not
-  been run from an empty `build/`.
+- Release 1.2's clock range: on run r8's final database core_clk's
+  midpoints range over 55.5 ps at SS against a target of 35 ps. The late
+  tail is the jacobian's gated flops, which the tree's estimate puts on the
+  mean and which global routing and extraction make later than the
+  register tree; the early end is register-tree leaves in the south-east.
+  A heavier clock wire model made the tree worse (trial t5), whole pads are
+  too coarse to balance it on the global-route estimate (trial t7), and
+  cloning the large clock gates into compact groups of at most 100 flops
+  (trial t8) took 61 ps off the mean insertion delay but left the tail
+  where the jacobian's flops sit, in the crowded middle of the core, with a
+  wider range at global route (51.3 against 41.4 ps). The clock wires over
+  that area on a routed database are not yet examined.
 - Thin margins that release 1.1 leaves: hold at FF is +3.7 ps. The ECO
   repaired hold to a 3 ps margin in the same pass as slew, before the split
   nets had wires, and two scan inputs left on the driver's side of split
   nets lost hold after routing (run r5's record); and the setup repair at global route did
   not reach its 15 ps margin at the accumulator's aligned registers (+1.4 ps
   there in r4); after routing the worst setup is +23.5 ps at SS, on another
-  path. In run r7 the flow of release 1.2 ends at +5.6 ps of hold at FF and
-  +14.3 ps of setup at SS; the global-route repair still stops at +9.4 ps on
-  one scan input, where a whole delay cell would break setup (RSZ-0064).
+  path. In run r8 the flow of release 1.2 ends at +6.3 ps of hold at FF and
+  +18.1 ps of setup at SS (r7: +5.6 and +14.3 ps); the global-route repair
+  still stops at +9.4 ps on one scan input, where a whole delay cell would
+  break setup (RSZ-0064).
 - The router's DRT-1231 stop in the ECO came on a net that the ECO did not
   touch, on a database that its own full route had left clean; the stage
   works around it by routing that net again, and the cause is not known.
   It came back in runs r6 and r7, both times at
-  u_core.u_jacobian.entry_value[1908]/SI. Its
+  u_core.u_jacobian.entry_value[1908]/SI, and not in run r8, whose ECO
+  routed in its first session. Its
   one access point, on M1, lies under another net's M3 wire, two of the
   three M3 tracks over the pin's M2 shape carry other nets, and the full
   route reached the pin on that M2 shape instead (`scripts/pin_access.tcl`,
@@ -227,10 +225,11 @@ step (global placement takes most of it), while run r4 shared the machine;
 the landing CI run on commit b851788 passed in 3,303 s, and a run from a
 clean clone of 1a889a9 with an empty HOME passed all 11 steps in 56 minutes
 (flow step 2,724 s) with nothing else running. The landing CI run on
-commit eda897b passed in 3,530 s; the commits after it change flow files of
-the tree's repair and the ECO, which CI does not run, the hold-margin
-setting in `flow/config.mk`, which only global routing reads, and scripts
-and documents. CI has no stage past
+commit eda897b passed in 3,530 s, and the one on b7aefdb in 2,973 s. The
+commits after it change the testbench's resets run, which CI's bench,
+coverage and mutant checks run (`signoff run --only
+lock,design,bench,coverage,mutants` passed at commit 8001635 in 351 s with
+three jobs beside run r8), and documents. CI has no stage past
 placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
