@@ -264,20 +264,19 @@ is tested at the minimum lengths below in both cases.
    Reset       Low for at least                 Clears                                        While it is low
    ==========  ===============================  ============================================  ============================================
    core_rst_n  64 core_clk and 8 ring_clk       Sequencer, pipelines, leg state, event and    evt_in_ready and res_out_valid are low,
-               cycles, whichever is longer      result buffer pointers, table-write queue,    packets addressed to this engine are
-               (80 ns in func, 320 ns in        shadow and working configuration, RUN,        refused, and the ring and trace bus pass
-               shift)                           flags, STEP, DROPPED                          through. The tables keep their contents.
-   ring_rst_n  8 ring_clk cycles (80 ns in      Packet decoder and the request side of the    Packets addressed to this engine are
-               func, 40 ns in shift)            crossing                                      refused, the ring passes through, and the
-                                                                                              engine keeps stepping on its present
+               cycles, whichever is longer      result buffer pointers, table-write queue,    and the ring and trace bus pass through.
+               (80 ns in func, 320 ns in        shadow and working configuration, RUN,        The tables keep their contents.
+               shift)                           flags, STEP, DROPPED
+   ring_rst_n  8 ring_clk cycles (80 ns in      Packet decoder and the request side of the    The ring passes through, and the engine
+               func, 40 ns in shift)            crossing                                      keeps stepping on its present
                                                                                               configuration.
    ==========  ===============================  ============================================  ============================================
 
 The trace pipeline and the ring's forwarding stage are never reset, so a
-reset of one engine does not disturb its neighbours' traffic. A packet whose
-header arrives 4 or more ring_clk cycles after both resets have been released
-is handled normally, and one arriving earlier can be refused. The lengths are
-derived in *tse_engine Specification*, section *Resets*.
+reset of one engine does not disturb its neighbours' traffic. Which packets a
+reset refuses is given in *tse_engine Interface*, sections *Status byte and
+read data* and *Reset behaviour at the ports*. The lengths are derived in
+*tse_engine Specification*, section *Resets*.
 
 
 Configuration ring
