@@ -560,9 +560,11 @@ ring_rst_n  Packet decoder and the request side of the crossing.    Everything o
 ==========  ======================================================  =================================
 
 While the core domain is in reset, evt_in_ready and res_out_valid are low and
-every packet addressed to this engine is refused. While the ring domain is in
+packets addressed to this engine are refused. While the ring domain is in
 reset, packets addressed to this engine are refused and the engine steps on
-with its present configuration. After its reset the decoder acts only on
+with its present configuration. A reset that begins just before the edge that
+takes a packet's status byte can be missed, as *tse_engine Interface*, section
+*Status byte and read data*, states. After its reset the decoder acts only on
 packets whose header it saw out of reset.
 
 Minimum lengths
