@@ -229,7 +229,9 @@ commit eda897b passed in 3,530 s, and the one on b7aefdb in 2,973 s. The
 commits after it change the testbench's resets run, which CI's bench,
 coverage and mutant checks run (`signoff run --only
 lock,design,bench,coverage,mutants` passed at commit 8001635 in 351 s with
-three jobs beside run r8), and documents. CI has no stage past
+three jobs beside run r8), and documents. A run from a clean clone of
+d840022 with an empty HOME passed all 11 steps in 4,461 s (flow step
+3,649 s) with nothing else running. CI has no stage past
 placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
