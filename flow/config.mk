@@ -107,6 +107,10 @@ ECO_SLEW_MARGIN_PCT ?= 20
 # r5 the worst endpoint ended 0.7 ps above the 3 ps used then
 ECO_HOLD_MARGIN_PS ?= 6
 ECO_NEIGHBOUR_HALO_UM ?=
+# width of the window into which the ECO balances core_clk's flops at SS by
+# stepping clock cells between Vt flavours (flow/clock_balance.tcl), below
+# the clock range target of 35 ps to leave room for the ECO's own wires
+CLOCK_BALANCE_RANGE_PS ?= 30
 FINAL_FROM     ?= 5_3_eco
 DETAIL_ROUTE_ITERATIONS ?= 64
 FILL_CELLS     := $(foreach t,$(VT_TAGS),DECAPx10_ASAP7_75t_$(t) DECAPx6_ASAP7_75t_$(t) DECAPx4_ASAP7_75t_$(t) \

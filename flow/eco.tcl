@@ -1,6 +1,7 @@
-# Post-route ECO: slew, setup and hold repair on extracted parasitics, keeping
-# the wires of every net that the repair leaves alone. Only the nets whose pins
-# change lose their wires, and the detailed router connects them again.
+# Post-route ECO: clock balance, slew, setup and hold repair on extracted
+# parasitics, keeping the wires of every net that the repair leaves alone.
+# Only the nets whose pins change lose their wires, and the detailed router
+# connects them again.
 #
 # make runs this file three times, as ECO_STEP extract, repair and route.
 # Extraction reorders every wire of the database it reads and drops the
@@ -139,6 +140,16 @@ set_max_transition 320 [current_design]
 puts "eco: before repair"
 report_corners
 report_check_types -max_slew -max_capacitance -violators -max_count 5
+
+# Clock balance on the extracted wires (flow/clock_balance.tcl), ahead of
+# every repair, so that setup and hold repair see the balanced clock, and
+# ahead of the snapshots below, so that the cells whose flavour changes count
+# as unchanged: they keep their place, their pins and their nets' wires.
+source flow/clock_levels.tcl
+source flow/clock_balance.tcl
+balance_clock_by_vt [ord::get_db_block] core_clk slow $::env(CLOCK_BALANCE_RANGE_PS)
+puts "eco: after clock balance"
+report_corners
 
 # Pins of every net, to find the nets that the repair changes
 proc net_pins {block} {
