@@ -788,7 +788,9 @@ SRAM is a sink of its clock's register tree. Each SRAM is clocked through its
 own clock gate, which sits beside the SRAM's clock pin, so the SRAMs need no
 macro tree of their own. The RTL's ICGx1 gives the SRAM's 25 fF clock pin a
 400 ps edge at SS, so the flow upsizes these six gates to ICGx5 before the tree
-is balanced.
+is balanced. After routing, the ECO steps a few of the tree's buffers and
+clock gates to SLVT or RVT to balance the routed tree (see the ECO stage
+under Repair margins).
 
 Structure
 ---------
@@ -966,7 +968,26 @@ within 3% on a net's total. The placement estimate would need about 40% of
 slew margin to cover routing, so the margins sit at global route, where the
 estimate is close.
 
-After routing, the ECO stage repairs on extracted parasitics with small
+After routing, and before any repair, the ECO stage balances core_clk's
+flops at SS on the extracted parasitics (``flow/clock_balance.tcl``). The
+tree is balanced on placement estimates, and routing makes its range wider:
+the jacobian's gated branches come out late and register-tree leaves in the
+south-east early (run r8: 27.3 ps at the tree's estimate, 41.4 ps at global
+route, 55.5 ps on the final extraction, against a target of 35 ps). The
+stage takes the 30 ps window (``CLOCK_BALANCE_RANGE_PS``) that holds the most
+flops and steps clock buffers and clock gates one Vt flavour at a time, to
+SLVT on paths to flops above the window and to RVT on paths to flops below
+it, taking on each path the cell nearest the root whose step keeps every
+flop below it inside the window; a round that leaves the flops further
+outside the window in sum is undone. A cell's flavours share footprint and
+pins, so nothing moves and the clock wires stay as routed. In run r9 it took
+the range from 54.9 to 27.7 ps and the mean from 372.0 to 366.9 ps with 8
+cells (6 to SLVT, 2 to RVT), and the ECO's setup and hold repair then ran
+on the balanced clock. Its final database reads a range of 27.7 ps and a
+mean of 367.0 ps at SS; at FF, which the balance does not read, the range
+is 30.2 ps, with the jacobian's gated branches the late end.
+
+The ECO then repairs on extracted parasitics with small
 margins of its own (3 ps of setup, 6 ps of hold against the 5 ps goal at FF,
 20% of slew against sign-off's 320 ps, and the full 10 ps of hold at the SRAM
 inputs, because the SRAM has a typical-only model derated 10%). Every scan

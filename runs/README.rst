@@ -136,6 +136,20 @@ records beside this file give the cause and the fix.
      - 125,419 cells, 21,487 um2 of design area; 1,969 hold cells
      - `r8 release 1.2 run <r8-release.rst>`_
 
+   * - r9
+     - f23d3ea RTL, flow of 0af3072 to detailed routing from a clean clone,
+       then the ECO's clock balance of cebf741 and ``make signoff`` in the
+       same clone
+     - GDS and full sign-off (both modes, SS, TT, FF): SIGNOFF PASS; every
+       own check and the views pass (clock range 27.7 ps at SS)
+     - +24.9 (sign-off, extracted, propagated clocks)
+     - 0
+     - +7.4 at FF, both modes
+     - none
+     - 0 router violations (route and ECO), drc and lvs pass
+     - 1,967 hold cells, 21,486 um2 of design area (flow's report)
+     - `r9 clock balance in the ECO <r9-clock-balance.rst>`_
+
 From run r1 on, slack is sign-off's own, on its extraction with propagated
 clocks, and the record names the RTL change that a run follows, if any.
 

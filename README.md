@@ -36,22 +36,23 @@ scan chains by clock leaf after the tree, lets hold repair use the kit's
 delay cells, repairs hold at global route with a 10 ps margin derived from
 run r6's loss to extraction, removes repair buffers that drive no load,
 writes core_clk's latency by level at the tree, global route and final
-stages, and moves every scan input off the driver's side of the ECO's slew
-splits. Run r8 (`runs/r8-release.rst`) built that flow (commit b7aefdb;
-the clone was brought to 800d5ab, which changes no flow input, before its
-checks) in one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`
-in a clean clone. Its full sign-off in both modes at SS, TT and FF ended
-`SIGNOFF PASS` (27 checks; the lock, not found from the clone's folder,
-passed on its own at commit 8001635), with setup +18.1 ps at SS, hold
-+6.3 ps at FF in both modes, 41.18 mW at TT (clock group 10.12 mW) and
-1,969 hold cells (release 1.1: about 12,000). The mean insertion delay is
-372.1 ps at SS, and `make views` and every own check but one pass. One
-target keeps release 1.2 from release: core_clk's midpoints range over
-55.5 ps at SS (target 35 ps; 39.6 ps at FF). The figures in the table
-below therefore stay those of release 1.1 (run r5). The landing CI run on
-commit eda897b passed in 3,530 s, and the last landing's CI (on b7aefdb)
-passed in 2,973 s; the commits after it change the testbench's resets run
-and documents (see Running it).
+stages, moves every scan input off the driver's side of the ECO's slew
+splits, and balances the routed tree in the ECO by stepping clock cells
+between Vt flavours on the extracted parasitics. Run r9
+(`runs/r9-clock-balance.rst`) built that flow to detailed routing from an
+empty `build/` in a clean clone of 0af3072, then ran `make signoff
+SIGNOFF_ARGS=--record` in the same clone at commit cebf741, which changes
+only the ECO stage's inputs. `make signoff` passed: every own check
+(core_clk's midpoints range over 27.7 ps at SS against the 35 ps target,
+with a mean of 367.0 ps and 1,967 hold cells), `make views`, and the full
+sign-off in both modes at SS, TT and FF, which ended `SIGNOFF PASS` (27
+checks; the lock, not found from the clone's folder, passed on its own in
+the project's checkout) with setup +24.9 ps at SS, hold +7.4 ps at FF in
+both modes and 41.19 mW at TT. No `signoff run --release` has been made
+for release 1.2, so the figures in the table below stay those of release
+1.1 (run r5). The landing CI run on commit eda897b passed in 3,530 s, and
+the last landings' CI runs (on b7aefdb and 0af3072) passed in 2,973 s and
+3,474 s.
 
 ## RTL freeze
 
@@ -145,6 +146,12 @@ Closed:
 - Power and static IR drop under the workload, judged by sign-off at the
   specification's feed points. The grid was checked for breaks on r1 and
   kept. The drop map of run r5 is in `doc/pictures/ir_vdd.png`.
+- The routed tree's balance: the ECO steps clock buffers and clock gates
+  between Vt flavours on the extracted parasitics, before its repairs
+  (`flow/clock_balance.tcl`). In run r9 eight cells changed flavour, and
+  core_clk's midpoint range at SS went from 54.9 to 27.7 ps (target 35 ps)
+  with a mean of 367.0 ps (target 375.8 ps); `scripts/check_clock.sh`
+  passes.
 - The clock tree's spread: the pads took core_clk's flop spread at SS from
   143.4 ps (r3) to 121.1 ps, and the midpoints' range from 91.9 to 68.4 ps,
   on the final databases (`scripts/check_physical.sh`).
@@ -155,18 +162,20 @@ Closed:
 
 Open:
 
-- Release 1.2's clock range: on run r8's final database core_clk's
-  midpoints range over 55.5 ps at SS against a target of 35 ps. The late
-  tail is the jacobian's gated flops, which the tree's estimate puts on the
-  mean and which global routing and extraction make later than the
-  register tree; the early end is register-tree leaves in the south-east.
-  A heavier clock wire model made the tree worse (trial t5), whole pads are
-  too coarse to balance it on the global-route estimate (trial t7), and
-  cloning the large clock gates into compact groups of at most 100 flops
-  (trial t8) took 61 ps off the mean insertion delay but left the tail
-  where the jacobian's flops sit, in the crowded middle of the core, with a
-  wider range at global route (51.3 against 41.4 ps). The clock wires over
-  that area on a routed database are not yet examined.
+- The clock balance works at SS alone. On run r9's final database the
+  jacobian's gated branches are the late end at FF (up to 234.8 ps against
+  a mean of 217.8 ps), and the range at FF, a reported figure with no
+  target, is 30.2 ps. The 30 ps window leaves 5 ps of the target for what
+  the ECO's own wires and the final extraction change; in r9 they changed
+  the range at SS by less than 0.1 ps (27.7 ps in both). The cause
+  of the routed tree's imbalance (the jacobian's gated branches late, the
+  register tree's south-eastern leaves early) is not removed at the tree:
+  whole pads are too coarse on the global-route estimate (trial t7), and
+  cloning the large clock gates (trial t8) left the tail where the
+  jacobian's flops sit.
+- Power has almost no headroom: 41.19 mW at TT in run r9 (r8: 41.18 mW)
+  against the goal of 41.2 mW, release 1.1's figure. A few dozen more hold
+  or clock cells could break the goal.
 - Thin margins that release 1.1 leaves: hold at FF is +3.7 ps. The ECO
   repaired hold to a 3 ps margin in the same pass as slew, before the split
   nets had wires, and two scan inputs left on the driver's side of split
@@ -250,7 +259,7 @@ nothing heavy should run beside it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/tse_engine/` |
 | `make cts`, `make route`, `make gds` | clock trees and repair, routing, fill and GDS |
-| `make eco` | post-route ECO on the routed database: repair on extracted parasitics, routing of the changed nets |
+| `make eco` | post-route ECO on the routed database: clock balance by Vt flavour, repair on extracted parasitics, routing of the changed nets |
 | `make views` | hand-off views into `build/tse_engine/views/`, each read back |
 | `make ci-flow` | flow through global placement, reports and floorplan check |
 | `make check-scan` | scan shift simulation on the placed netlist |
