@@ -240,7 +240,9 @@ coverage and mutant checks run (`signoff run --only
 lock,design,bench,coverage,mutants` passed at commit 8001635 in 351 s with
 three jobs beside run r8), and documents. A run from a clean clone of
 d840022 with an empty HOME passed all 11 steps in 4,461 s (flow step
-3,649 s) with nothing else running. CI has no stage past
+3,649 s) with nothing else running, and one from a clean clone of 1e8ff0b
+(the ECO's clock balance and run r9's documents) in 3,120 s (flow step
+2,512 s), also alone. CI has no stage past
 placement, so the closure stages and the ECO add nothing to it.
 
 `make signoff` runs outside CI. In run r4 synthesis took 5 minutes, the
